@@ -1,0 +1,34 @@
+# Coucal-HA build
+
+REVISION ?= a0
+SIGNOFF_CONFIG := signoff/coucal_ha.toml
+SIGNOFF_DEFINES := -D revision=$(REVISION)
+
+.PHONY: all test ci bench mutants coverage model early signoff clean
+
+all: place
+
+# Physical flow (synth, floorplan, place, dplace and the floorplan checks)
+include flow/make.mk
+
+# Run what CI runs
+test ci:
+	bash scripts/ci.sh
+
+# Check the design description and run the testbench
+bench:
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_DEFINES) --only lock,design,bench --out build/signoff/bench-$(REVISION)
+
+# Run the testbench against the mutants
+mutants:
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_DEFINES) --only mutants --out build/signoff/mutants-$(REVISION)
+
+coverage:
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_DEFINES) --only coverage --out build/signoff/coverage-$(REVISION)
+
+# Check the protocol models (outside CI)
+model:
+	bash protocol/run_models.sh
+
+clean:
+	rm -rf build/*

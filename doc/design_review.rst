@@ -1,0 +1,105 @@
+Design review
+=============
+
+The plan was reviewed twice against the requirements by reviewers who had no part in it. Each finding below was shown with a concrete failing case. The fix is now part of the specification, and the last column names the testbench run, model or flow run that covers it. Runs are the ``+test=`` names of the top-level testbench (Coucal-HA testbench), models are the Murphi models (Coucal-HA protocol models).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Request A's loop evicts line V while a request for V has taken an entry but not yet looked up, so two entries hold V and a stale copy results.
+     - high
+     - While a valid entry of the same set is before its loop, including the ingress head, the loop takes only an invalid way. The eviction entry is allocated at the end of the loop cycle.
+     - run ``conflict``, bank model
+   * - R2
+     - Two back-to-back misses leave no entry for the second one's back-invalidate while its update already sits in the pending register.
+     - high
+     - A separate pool of 8 eviction entries with a registered free flag. A lookup that needs a valid victim replays when none is free.
+     - run ``victim``, bank model with a pool of one
+   * - R3
+     - A read-unique to a line with 12 sharers and a miss in the other bank overwrite each other's snoop targets, or a late snoop credit loses them.
+     - high
+     - Every pending action is held in its tracker or eviction entry, and the egress serves entries round robin.
+     - run ``backpressure``
+   * - R4
+     - With every lookup a miss that evicts, the response channel holds the slice near 0.5 lookups per cycle, which the old budget missed.
+     - high
+     - Posted memory writes, a flit budget per channel, a defined sustained workload and a table of bounds for harder mixes.
+     - run ``workload``
+   * - R5
+     - In B0 a second attached reader overwrites the first one's transaction number, so one read is never completed.
+     - high
+     - Attached readers are kept in deferred slots with requester and transaction number, and a cluster attaches only once.
+     - B0 runs, not built yet
+   * - R6
+     - An ECC correction of an older macro word overwrites a newer pending update and loses a sharer bit.
+     - high
+     - The check covers only macro words that the bypass does not replace, and a correction rewrites only such words.
+     - run ``ecc``, bank model
+   * - R7
+     - After a core reset alone, late credits over-count the output counters and late responses complete new transactions.
+     - high
+     - Generation bit and reset epoch in every tag, stale responses dropped and counted, saturating counts, reset behaviour specified.
+     - run ``core_reset``
+   * - R8
+     - A way mask of 0x00 leaves GPU misses without a way, and they replay forever.
+     - medium
+     - The mask resets to 0xF0, and a write that leaves either share empty is refused with the error flag.
+     - run ``ring``
+   * - R9
+     - A 204 by 136 um core gives 47.5% with 7,500 um2 of cells, and the south strip would be crowded to 80% or more.
+     - high
+     - The outline is derived from the first synthesized area, and the macro channels and the gap between the banks hold logic.
+     - first placement run in the run records, utilization check in CI
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Two misses to absent lines of one full set, accepted back to back, each see the other before its loop and replay forever.
+     - high
+     - An entry whose error-free lookup missed is marked, and marked entries are left out of the same-set test.
+     - run ``conflict``, bank model
+   * - S2
+     - A completion is delayed in the mesh while a later snoop to the same cluster overtakes it, and the cluster installs a stale copy.
+     - high
+     - Each snoop carries the count of completions sent to its target, and the cluster answers only after receiving that many.
+     - run ``ordering``, message model
+   * - S3
+     - In B0 an attached reader gets a completion and a sharer bit but no data, because the memory read left for the first requester alone.
+     - high
+     - The first requester's completion carries the waiting-reader vector, and that cluster forwards the line.
+     - B0 runs and message model, not built yet
+   * - S4
+     - Eviction entries with deferred lists wait for a free request entry while every request entry replays for lack of an eviction entry.
+     - high
+     - A request is taken only while the free request entries outnumber the eviction entries holding a list by at least two.
+     - run ``victim``, bank model
+   * - S5
+     - A clean evict crosses a snoop-share, the owner has nothing to forward, and the reader never gets data.
+     - high
+     - A cluster keeps an evicted line until the evict's completion, which leaves only after the evict's memory write.
+     - run ``ordering``, message model
+   * - S6
+     - After a core reset a late fill acknowledgment matches a new allocation of the same entry and generation.
+     - high
+     - A 2-bit reset epoch, advanced at each core reset release, is carried in every tag, and responses of another epoch are dropped.
+     - run ``core_reset``

@@ -1,0 +1,202 @@
+Coucal-HA specification
+=======================
+
+Coucal-HA is one home-agent and snoop-filter slice of a CPU-GPU server chip with unified memory. The chip carries 24 slices, one at each mesh stop. Each slice has two sides. The selector side takes requests from the attached CPU or GPU cluster, finds the home slice as the line address modulo 24 and sends them into the mesh. The home side takes the requests for lines homed at this slice, orders them per line in a conflict tracker, looks them up in a 4,096-entry directory and issues snoops, memory reads and completions. The slice carries no line data.
+
+The block is one flat level in ASAP7 at 850 MHz (1.176 ns), with ten SRAM macros and about 50,000 placed cells. Two revisions come from one RTL tree. A0 is the base, and B0 adds read combining when the define ``COUCAL_READ_COMBINE`` is set. Both revisions have the same outline, pins and power grid.
+
+What you see at the ports and registers, including every flit format and the outcome wherever requests meet on one line or resource, is given in the interface document (Coucal-HA interface). This document gives the structure behind it, the budgets and the physical plan.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Unit
+     - Module
+     - Function
+   * - selector
+     - ``coucal_sel``
+     - cluster request port, line address modulo 24 in two stages, routed flit out
+   * - ingress
+     - ``coucal_ingress``
+     - request and response buffers of 8 flits each, their credits, the bad-request filter
+   * - conflict tracker
+     - ``coucal_tracker``
+     - ``TRACKER_DEPTH`` request entries and 8 eviction entries, the line match, allocation, the bank queues, per-entry state and pending actions
+   * - deferred queue
+     - ``coucal_defer``
+     - per-entry linked lists in two 128x64 macros, free slots, replay in arrival order
+   * - directory bank (two)
+     - ``coucal_dir_bank``
+     - four 256x128 macros, read register, one-cycle loop, pending entry, ECC check and encode, sweep
+   * - decision
+     - ``coucal_decide``
+     - snoops, memory request and completion from the lookup result
+   * - snoop sequencer
+     - ``coucal_snoop_seq``
+     - one snoop flit per target, one per cycle
+   * - response
+     - ``coucal_rsp``
+     - snoop and fill acknowledgments, generation and epoch check, retire and hand-over
+   * - egress
+     - ``coucal_egress``
+     - round-robin choice per output channel, output flit registers, output credit counters, completion counts per cluster
+   * - register ring
+     - ``coucal_ring``, ``coucal_cfg``
+     - ring node in ``ring_clk``, configuration and status registers in ``clk``
+   * - wrappers
+     - ``coucal_sram_256x128``, ``coucal_sram_128x64``, ``coucal_clock_gate``, ``coucal_sync``, ``coucal_reset_sync``
+     - macros, integrated clock gates, synchronizers
+
+Directory
+---------
+
+A line address is the physical address without its 6 offset bits. Inside the slice the directory is indexed by ``q``, the line address shifted right by 3. Bit 0 of ``q`` selects the bank, bits 8 to 1 the set inside the bank, and bits 34 to 9 form the 26-bit tag. The three low line-address bits follow from ``slice_id``.
+
+An entry is 64 bits: a 26-bit tag, a 3-bit state (invalid, shared, exclusive and spares), a 24-bit sharer vector, 4 spare bits and 7 SEC-DED check bits over the other 57. The code is a Hamming code with an overall parity bit, and the all-zero word is a valid invalid entry. A bank is four ``fakeram_256x128`` macros read with one address, so one read returns all eight ways of a set. Macro k holds ways 2k and 2k+1. A macro has no write mask, so an update writes both ways of its word.
+
+Each bank alternates read and write slots. Bank 0 reads at the clock edges that start even cycles and bank 1 at the odd ones, and each writes at the other edges. A read at the edge that starts cycle c is registered at the end of c in ``rd_q`` (512 bits). The loop runs in cycle c+1, its new entry goes into the bank's pending register and is written at the bank's next write edge. The bank's next read cannot see that write, so its loop takes the pending word instead of the macro word when the sets match. The pending-entry bypass, the tag compare, the hit and victim choice and the new-entry update form one pipeline stage from the pending register back to it, with no multicycle path. Check bits are computed between the pending register and the macro write data.
+
+ECC is checked on ``rd_q`` in the loop cycle, beside the loop, for every macro word that the bypass does not replace. A word taken from the pending register is exempt, because its write carries fresh check bits. A correctable error squashes the loop's update, the corrected macro word is written instead, and the request goes back to its bank queue. A correction rewrites only words that came from the macro, so it can never overwrite a newer pending update. An uncorrectable error is counted and logged in a sticky status bit, the way is rewritten as invalid, and the request replays. The ``ECC_INJECT`` register flips one or two bits of the next directory update, so the testbench reaches every ECC path from the ports.
+
+Hits are searched in all eight ways. A victim comes only from the requester's share of the way mask, prefers an invalid way, and otherwise takes a not-recently-used way. Ways whose lines are held by a tracker entry that has finished its lookup (the busy-way mask) are never victims. The tracker records an entry's way at the end of its loop cycle, so the same bank's next read cycle already sees it. An entry that has not finished its lookup has no way yet and may hold any line of its set. So while any valid entry of the same set is still before its loop, including the request at the head of the ingress buffer, the loop may take only an invalid way. An entry whose error-free lookup has missed carries a missed mark and is left out of that test, because its line cannot be in the set until its own lookup installs it. A valid victim with sharers is back-invalidated under an eviction entry, which is allocated at the end of the loop cycle, so a request for the victim line that is matched in the next cycle already waits behind it. When the victim must be valid and no way of the share qualifies, or no eviction entry is free, the lookup replays before the pending register is written.
+
+After the core reset a sweep writes every directory word as invalid with correct check bits, in 256 cycles with both slots used. Request credits are returned only after the sweep.
+
+Tracker, deferred queue and decision
+------------------------------------
+
+Each request entry holds the line, the request type, requester, transaction number, CPU or GPU, set and way, its phase, the generation bit, the missed mark, a 24-bit pending snoop-target vector, the memory-read-due, memory-write-due and completion-due flags, a 5-bit acknowledgment count, a memory-pending flag and its deferred list. An eviction entry holds the victim line, its snoop-target vector, acknowledgment count, memory-write-due flag and deferred list. A new request is matched against every valid entry of both kinds in one cycle. On a match it is appended to that entry's deferred list, otherwise it takes a free request entry.
+
+A request is taken from the ingress buffer only while the free request entries outnumber the eviction entries that hold a deferred list by at least two. Every eviction entry with a list therefore has a request entry to hand it to, eviction entries drain on snoop responses alone, and replays always end. The margin of two covers the request that is in the match stage while the next one is taken.
+
+Every action that a lookup or a response decides is recorded in its entry, and the egress serves entries with a pending action round robin, one flit per channel per cycle. Output back-pressure can therefore never lose an action or stall the bank pipeline. Counts saturate. An entry's completion is its last flit: it leaves after every memory write of that entry and once every acknowledgment and the fill acknowledgment are in. A response whose entry is not waiting for it, or whose generation or reset epoch differs, is dropped, counted and its credit returned.
+
+The deferred queue has 256 slots of 64 bits in the two ``fakeram7_128x64`` macros. A slot holds the request type, dirty flag, requester, transaction number, CPU or GPU and the next-slot pointer. It needs no address, because the line is the tracker entry's. An append is one macro write and a replay one macro read. When a request entry retires with a non-empty list, the list head takes over the entry, with its generation bit toggled, and goes to its bank queue. Requests to one line are therefore looked up in arrival order while other lines go on. An eviction entry hands its list to a free request entry when it retires.
+
+The snoop sequencer sends one snoop flit per target from the entries' target vectors, one per cycle, and each entry counts its acknowledgments. Every snoop carries the number of completions sent to its target cluster so far, modulo 256, and a cluster answers only after it has received that many. The channels are not ordered with each other, so a snoop could otherwise overtake the completion that granted the line. A dirty snoop response makes the home send a posted memory write.
+
+Pipeline and latency
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 8 78
+
+   * - Stage
+     - Cycle
+     - Work
+   * - accept
+     - 0
+     - flit valid at ``ms_req_in``, registered into the ingress buffer
+   * - match
+     - 1
+     - line match against all entries, allocate or defer
+   * - arbitrate
+     - 2
+     - bank queue, read-slot choice, macro address at the macro's input register
+   * - read
+     - 3
+     - macro read, ``rd_q`` registered, busy-way mask and same-set test registered
+   * - loop
+     - 4
+     - bypass, tag compare, hit and victim, pending entry, ECC check, eviction entry allocated
+   * - decide
+     - 5
+     - snoop targets, memory request or completion recorded in the entry
+   * - out
+     - 6
+     - egress picks the entry, output flit registered, valid at the port in cycle 7
+
+A lookup reaches its first output port in 7 cycles, or 8 when it waits one cycle for its bank's read slot. This meets the limit of 8 cycles with nothing to spare, so no stage can be added.
+
+Clocks, resets and test
+-----------------------
+
+``clk`` (1.176 ns) enters at the southwest corner and clocks everything but the ring node. ``ring_clk`` (10 ns) is asynchronous to ``clk`` and enters on the east edge. In scan shift both run at 10 ns. The register ring crosses between them by a four-phase request and acknowledge handshake whose address and data are held stable in the sending domain (a qualified crossing), and the request and acknowledge levels pass through two-stage synchronizers. The core reset reaches the ring domain through a reset synchronizer of that domain, so the ring node knows when the core is in reset.
+
+Each reset is asserted asynchronously and released through a two-stage synchronizer in its own domain. Every other flip-flop has a synchronous reset or none, because ASAP7 has no scan flip-flop with an asynchronous reset. In ``test_mode`` the synchronizers are bypassed, so the reset pins control reset during capture. What a reset of one domain alone does is given in the interface document (Coucal-HA interface, Resets). Each release of the core reset advances a 2-bit reset epoch that every snoop and memory read carries and every response echoes. The generation bit alone cannot tell a late response from before a reset, because the reset clears the generations and the next allocation gives the same value.
+
+Full scan has eight chains in the ``clk`` domain and one in the ``ring_clk`` domain, with no chain crossing domains and none ending on a synchronizer's first stage. Scan flip-flops are swapped in and stitched by the project's own OpenROAD scripts. Clock gates are ASAP7 ICG cells behind ``coucal_clock_gate``, with ``scan_en`` on the test enable. They gate the read registers, the tracker entries, the deferred-list pointers and the output flit registers.
+
+Sustained workload and throughput
+---------------------------------
+
+The sustained workload is the one on which the throughput target of 0.85 lookups per cycle is measured:
+
+* lines spread uniformly over sets and banks, with a footprint of half the directory (2,048 lines homed at the slice),
+* 24 cluster models issuing only legal requests, about 55% read-shared, 15% read-unique and 30% evict,
+* fill acknowledgments 32 cycles after the memory read leaves, snoop responses 16 cycles after the snoop,
+* four credits per output channel, each returned 2 cycles after its flit,
+* an offered load that keeps the request channel busy.
+
+Two banks with one read every other cycle give one lookup per cycle, and each channel carries at most one flit per cycle. At 0.85 lookups per cycle every channel must therefore average at most 1.18 flits per lookup. The tracker bounds the rate at its depth divided by the mean entry lifetime. The table gives the bound of each resource for the workload and for harder mixes, where f is flits per lookup on the busiest channel and L the mean entry lifetime in cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 16 14 14 16
+
+   * - Mix
+     - Busiest channel
+     - f
+     - L
+     - Bound (lookups per cycle)
+   * - sustained workload
+     - request in
+     - 1.0
+     - about 31
+     - 1.0
+   * - every lookup a miss with no victim
+     - request in, memory
+     - 1.0
+     - about 42
+     - 1.0
+   * - every lookup a miss that evicts a valid victim with one sharer
+     - response in
+     - 2.0
+     - about 42
+     - 0.5
+   * - read-unique to lines shared by k other clusters
+     - snoop out
+     - k
+     - about 25
+     - 1/k
+   * - evicts only
+     - request in, completion
+     - 1.0
+     - about 8
+     - 1.0
+
+With 48 entries and the lifetimes above, the tracker allows 1.1 lookups per cycle or more in every row, so the channels bind first. The testbench prints each channel's occupancy beside the throughput.
+
+Floorplan
+---------
+
+The outline is about 3 wide by 2 high. Utilization is the standard-cell area, taps included and fill excluded, over the core area outside the macros. The outline is derived from the first synthesized area at 51%, and B0 must then fit at about 55% in the same outline.
+
+The eight directory macros stand in one row along the north edge, 84 um of the core height. Bank 0 takes the west half and bank 1 the east half. In each bank the macros form two mirrored pairs, pins facing a shared channel, backs abutting. Each channel holds its pair's read registers, ECC check, bypass multiplexers and write-data path. The cluster pins, the selector, the decision unit and the snoop sequencer sit in the gap between the banks. The loops lie just south of their banks, the tracker and the deferred-queue pair in the middle of the south strip, and ingress and egress along the south edge beside their pins. The ring logic stands at the east edge. Mesh pins are grouped by channel in the order of the data flow.
+
+Signals route on M1 to M7. The grid has M1 and M2 rails, M5 and M6 straps, and an M8 and M9 mesh whose M9 straps are the block's supply pins. Macro grids join the SRAMs' M4 supply pins. The clock runs as a trunk from the southwest corner to the block center, then as a balanced tree, and the SRAM clock pins hang on the register tree. Insertion delay must stay within 350 ps and skew within 80 ps, because the top level balances all 24 slices to that figure.
+
+Budgets
+-------
+
+Loop timing
+   1,176 ps less 35 ps uncertainty, about 80 ps of flip-flop overhead and 20 ps of local skew leave about 1,040 ps for the loop, which is about 30 gate levels at the slow corner with 5% derate.
+
+Tracker match
+   About 18 levels with the fan-out of the incoming line to every entry, about 550 ps. B0 adds the attach condition on this path, so A0 keeps 15% slack here.
+
+IR drop
+   2% of the supply per rail, with 1.5 mW per 256x128 macro and 0.6 mW per 128x64 macro.
+
+Port budgets
+   410 ps input and output delay on ``ms_`` ports, 590 ps on ``cl_`` ports and ``slice_id``, 4.0 ns on ``cfg_`` ports against ``ring_clk``, all from the mean clock arrival at the registers, with 0 ps minimum delay for hold.
+
+Read combining (B0)
+-------------------
+
+A read-shared request attaches to an entry whose own request is a read-shared waiting only for its memory fill, while that entry's deferred list holds only attached readers. It is refused, and deferred as usual, when its cluster is the entry's requester or already attached. An attached reader is written into a deferred slot marked as attached, which keeps its requester and transaction number, and its bit is set in the entry's 24-bit waiting-reader vector. When the fill acknowledgment arrives, one update pass through the bank adds the whole vector to the sharers. Then the first requester's completion leaves with the vector, and one completion per attached reader follows in arrival order. The first requester forwards the filled line to each cluster named in the vector, since the memory read left before the others attached. This changes the tracker match, which is the path that fans out to the deferred queue, the bank arbiters and the decision unit.
