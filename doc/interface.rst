@@ -409,7 +409,7 @@ Cluster obligations
 The slice relies on the clusters for the following.
 
 * A cluster keeps an evicted line, and answers snoops from it with data and dirty status, until the evict's completion arrives.
-* A cluster answers a snoop only after it has received as many completions from this slice as the snoop's completion count says, comparing modulo 256: it may answer once ``(received - count) mod 256 < 128``. The channels are not ordered with each other, so without this rule a snoop could overtake the completion that granted the line.
+* A cluster answers a snoop only after it has received as many completions from this slice as the snoop's completion count says, comparing modulo 256: it may answer once ``(received - count) mod 256 < 128``. A completion of a read counts as received only once the line's data has arrived too, because memory sends the data and the fill acknowledgment on separate paths. The channels are not ordered with each other, so without this rule a snoop could overtake the completion that granted the line.
 * A cluster answers every snoop with exactly one acknowledgment, and reports dirty when its copy was modified. A snoop-share leaves the owner with a shared copy and sends the line to the forward cluster. A snoop-invalidate-forward sends the line to the forward cluster and invalidates the owner's copy. Snoop-invalidate and back-invalidate invalidate the copy.
 * A cluster sends at most one request a line at a time, and only requests that its state allows: read-shared and read-unique for a line it does not hold, read-unique for a line it shares, and evict for a line it holds.
 
