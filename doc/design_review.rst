@@ -24,12 +24,12 @@ First review
      - Two back-to-back misses leave no entry for the second one's back-invalidate while its update already sits in the pending register.
      - high
      - A separate pool of 8 eviction entries with a registered free flag. A lookup that needs a valid victim replays when none is free.
-     - run ``victim``, bank model with a pool of one
+     - run ``victims``, bank model with a pool of one
    * - R3
      - A read-unique to a line with 12 sharers and a miss in the other bank overwrite each other's snoop targets, or a late snoop credit loses them.
      - high
      - Every pending action is held in its tracker or eviction entry, and the egress serves entries round robin.
-     - run ``backpressure``
+     - run ``credits``
    * - R4
      - With every lookup a miss that evicts, the response channel holds the slice near 0.5 lookups per cycle, which the old budget missed.
      - high
@@ -92,7 +92,7 @@ Second review
      - Eviction entries with deferred lists wait for a free request entry while every request entry replays for lack of an eviction entry.
      - high
      - A request is taken only while the free request entries outnumber the eviction entries holding a list by at least two.
-     - run ``victim``, bank model
+     - run ``victims``, bank model
    * - S5
      - A clean evict crosses a snoop-share, the owner has nothing to forward, and the reader never gets data.
      - high

@@ -159,7 +159,7 @@ A flit moves in each cycle in which ``valid`` is high. A one-cycle pulse on ``cr
      - 4 flits each
      - the slice's counter starts at 4
 
-The mesh stop clears its own credit counters for the two input channels at reset and waits for the slice's credits. The slice returns an input credit when it removes the flit from its buffer, whatever it does with the flit. Each output counter of the slice saturates at 4. A credit that arrives while the counter is 4 is dropped, counted in ``CREDIT_ERRORS`` and flagged in ``ERR_STATUS``.
+The mesh stop clears its own credit counters for the two input channels at reset and waits for the slice's credits. The slice returns an input credit in the cycle after it removes the flit from its buffer, whatever it does with the flit. A flit sent without a credit finds no room and is dropped without a count. Each output counter of the slice saturates at 4. A credit that arrives while the counter is 4 is dropped, counted in ``CREDIT_ERRORS`` and flagged in ``ERR_STATUS``.
 
 Flit formats
 ------------
@@ -451,7 +451,7 @@ Resets
 
 A core reset alone clears the home side, the selector and the configuration registers, abandons every transaction in flight and then sweeps the directory to invalid (256 cycles). During the reset ``cl_req_ready`` is low and no credit is returned. The ring node keeps running, and a ring access to this slice answers with the error flag. After the reset the slice returns the response credits at once and the request credits after the sweep. Each release of the core reset advances the 2-bit reset epoch, which the slice puts into every snoop and memory read, so late responses from before the reset are dropped and counted. The chip must apply a core reset together with a reset of the mesh stop, which drops flits to and from the slice, and of the attached clusters' coherent state. The slice still recovers from a core reset alone in mid-traffic: it never hangs, never counts an output credit above 4, and drops and counts every late response.
 
-A ring reset alone clears the ring node only. The core keeps running, and its registers keep their values. A ring access in progress is lost, and no reply is sent for it.
+A ring reset alone clears the ring node only. The core keeps running, and its registers keep their values. A ring access in progress is lost and no reply is sent for it, but a write that had already reached the core may have taken effect.
 
 Both resets together also clear the reset epoch.
 
@@ -474,7 +474,7 @@ The ring is a byte-wide path through every slice on ``ring_clk``. A frame is six
    * - 7
      - error (0 in a request)
 
-A node passes every byte to ``cfg_out`` one ring cycle later, except a request frame (reply bit 0) whose target slice equals ``slice_id``. The node takes that frame, sends idle bytes (frame 0, data 0) in its place, performs the access in the core domain and then sends a reply frame: the header with the reply bit set and the error flag, the address, and the register's value (a read's data, or for a write the value that the register holds afterwards). The reply starts at the first ring cycle in which no other frame is passing through the node. The ring master keeps at most one access outstanding on the ring, so a reply never meets another frame. A frame that arrives while the node sends its reply is dropped.
+A node passes every byte to ``cfg_out`` one ring cycle later, except a request frame (reply bit 0) whose target slice equals ``slice_id``. The node takes that frame, sends idle bytes (frame 0, data 0) in its place, performs the access in the core domain and then sends a reply frame: the header with the reply bit set and the error flag, the address, and the register's value (a read's data, or for a write the value that the register holds afterwards). The reply starts at the first ring cycle in which no other frame is passing through the node. The ring master keeps at most one access outstanding on the ring, so a reply never meets another frame. A frame that arrives while the node sends its reply is dropped, and so is a request to this slice that arrives while its previous access is still pending, without a reply.
 
 The error flag is set for an address that names no register, an address whose two low bits are not zero, a refused write and an access while the core is in reset.
 

@@ -1,0 +1,237 @@
+Coucal-HA testbench
+===================
+
+The top-level testbench ``coucal_ha_tb`` checks one Coucal-HA A0 slice through its ports only. It was written from the Coucal-HA interface document, the Directory, Tracker and Sustained workload sections of the Coucal-HA specification, the findings of the design review (R1 to R8 and S1 to S6) and the counterexamples of the Coucal-HA protocol models, without reference to the RTL behind the port list. The design stands once as ``dut`` with its default parameters.
+
+The bench plays every agent around the slice:
+
+* the mesh stop, with the credit channels of the interface document: it waits for the 8 input credits that the slice returns after reset, never sends without a credit, and returns each output credit 2 cycles after its flit from a buffer of 4 flits per channel,
+* 24 cluster models (0 to 15 CPU, 16 to 23 GPU) that send only legal requests, keep an evicted line until its completion, hold a snoop until they have received the completion count that it carries (a completion of a read counts once its data has arrived), and answer every snoop with one acknowledgment,
+* the memory controller, which answers each memory read with a fill acknowledgment a fixed delay after the read leaves, sends the line to the data cluster and applies posted writes in channel order,
+* a ring master on ``ring_clk`` (10 ns, with its own phase) that keeps one access outstanding and checks every byte that leaves the ring node.
+
+Line data moves outside the slice, so the bench moves it. Memory and every cluster keep a data version per line. A memory read delivers memory's version, a snoop-share or snoop-invalidate-forward answer delivers the owner's version to the forward cluster, and a dirty answer or a dirty evict makes the next posted write carry the cluster's version to memory. A cluster that is granted a line exclusive may write a new version.
+
+Reference model
+---------------
+
+``model/coucal_ref_pkg.sv`` holds the reference model as a class. It keeps the directory state and sharer vector of every line, the requests of each line in the order in which they were taken from the request channel, and the back-invalidations in progress. A request's expected outputs are decided from the transaction table of the interface document when its first output flit appears, because the slice orders lookups only within a line. The victim choice belongs to the slice, so the model checks that a back-invalidate is legal instead of predicting it: the victim is valid, no started request holds it, a miss of the same bank, set and way-mask share needs a way, its back-invalidates go to exactly the victim's sharers in increasing cluster number, and no more than 8 victims are in progress at once. When a set is idle, no share holds more lines than it has ways.
+
+Checks on every run
+-------------------
+
+Every run applies these checks to every flit, and prints ``BENCH FAIL`` with the reason at the first ten failures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Port
+     - Check
+   * - snoop out
+     - opcode, target and forward fields against the table, eviction flag, entry and generation consistent within the transaction and not used by another entry in flight, current reset epoch, completion count equal to the completions that left for the target before the snoop, line, zero reserved bits
+   * - memory out
+     - one read for each request that the table gives one, with the requester and its transaction number, entry, generation and epoch; each write matches a dirty acknowledgment or dirty evict, carries the latest data version and has zero entry and transaction fields
+   * - completion out
+     - opcode, destination and transaction of the oldest request of its line, only after every snoop, memory flit and acknowledgment of the entry, data of the grant equal to the latest written version, zero waiting-reader field
+   * - routed request out
+     - the cluster-port request with the destination set to the line address modulo 24, in order
+   * - credits
+     - no output flit beyond 4 in the mesh stop buffer, no more than 8 input credits, all 8 back when idle, none during a core reset, response credits within 8 cycles of the reset and request credits only after the 256-cycle sweep, one a cycle
+   * - cluster port
+     - ``cl_req_ready`` low during a core reset and high within 8 cycles whenever the routed channel has all its credits and the selector is empty
+   * - ring
+     - bytes of other frames passed one ring cycle later, idle bytes in place of a taken frame, reply header, address and data, error flag as the test expects
+   * - end of run
+     - every request completed, no victim or memory write left, counters and ``ERR_STATUS`` equal to the bench's counts, ``LOOKUPS`` equal to the completions since it was cleared
+
+A watchdog fails the run when nothing leaves the slice for 30,000 cycles with work outstanding, or after 400,000 cycles.
+
+Runs
+----
+
+The runs are listed in ``tb/runs.txt``, one plusargs line each. Each run uses another ``slice_id``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Run
+     - What it does
+   * - ``workload``
+     - The sustained workload below. Prints the throughput figure and the occupancy of every channel, then drains and compares the counters.
+   * - ``conflict``
+     - Bursts of all 24 clusters on three lines checking per-line order, bad requests (opcode 3, requesters 24 and 31), a read-shared by a sharer and reads by the owner, a victim line requested in the cycle before or after the evicting miss (review R1), two and three misses to one full set accepted back to back (review S1), and requests deferred behind a held back-invalidate.
+   * - ``victims``
+     - Misses into full sets under way masks 0xF0, 0x01 and 0xFE with CPU and GPU requesters. All 8 eviction entries held by slow answers while 12 misses need valid victims (review R2, the run checks that exactly 8 are in progress). The tracker filled with held fills while eviction entries hold deferred lists (review S4). A new request meeting an eviction entry's hand-over with two request entries free, which must wait in the ingress buffer (its credit stays out) until a request entry is freed. A miss into a full share while an evict of the same share, whose completion is held back, has already emptied a way: the miss must take that way and no victim.
+   * - ``ecc``
+     - ``ECC_INJECT`` mode 3 refused, one-bit errors at bits 0, 5, 30, 60 and 63 corrected and counted, two-bit errors (including bits 63 and 0) counted with the line lost, an injected update read in consecutive read slots of its bank (review R6), and errors in two consecutive writes of one set. Later read-uniques prove that no update was lost.
+   * - ``credits``
+     - Each output channel, then all four, withheld for 400 cycles under traffic. Snoop credits withheld during a read-unique to a line shared by all 24 clusters and four more entries with snoops (review R3).
+   * - ``selector``
+     - About 1,000 cluster-port requests, including physical addresses 0 and 0xFFF_FFFF_FFFF and every residue modulo 24, with back-pressure from a withheld routed channel.
+   * - ``latency``
+     - Single lookups on an idle slice in both banks and both cycle parities: miss, shared hit, read-unique with snoop-invalidate, snoop-share, evict, owner's read and miss with a victim. Each must reach its first output in 7 or 8 cycles.
+   * - ``ring``
+     - Every register and its reset value, way-mask writes of 0x00 and 0xFF refused with the error flag while traffic continues (review R8), twelve bad addresses, frames for other slices and reply frames passed through, a frame dropped while the node sends a reply, dropped responses (one with a wrong generation while its entry waits), surplus credits and bad requests counted, ``ERR_STATUS`` cleared by writing ones.
+   * - ``core_reset``
+     - ``rst_n`` pulsed alone in mid-traffic with slow fills and answers (review R7). Checks quiet ports in reset, ring accesses answered with the error flag, an access on every port as soon as it allows, late responses dropped and counted, late fills whose entry and generation match a new allocation dropped by the epoch (review S6), and late output credits counted as credit errors.
+   * - ``ring_reset``
+     - ``ring_rst_n`` pulsed three times during a read under traffic. The read gets no reply, the next access is sent in the first ring cycle after the reset synchronizer releases, and the core registers keep their values.
+   * - ``ordering``
+     - A snoop overtaking a delayed completion (review S2), an evict crossing a snoop-share or snoop-invalidate-forward with a clean or dirty copy (review S5), evicts crossing back-invalidates, and a back-invalidate overtaking the completion or the fill data of the victim's own read.
+   * - ``random``
+     - A seeded mix over hot sets with ten lines and 240 cool lines, with random delays, withheld credits and held fills.
+
+The counterexamples of the protocol models are covered as follows: back-invalidate overtaking a completion and snoop between completion and data in ``ordering``, evict crossing a snoop in ``ordering``, two misses to one full set in ``conflict``, hand-over taking the match stage's entry in ``victims``, and ECC correction overwriting a newer update in ``ecc``.
+
+Sustained workload
+------------------
+
+The ``workload`` run follows the Sustained workload and throughput section of the Coucal-HA specification. Its footprint is 2,048 lines homed at the slice, four in every set of both banks. The 24 clusters send read-shared, read-unique and evict at 55, 15 and 30% (a cluster that holds nothing reads instead of evicting) and keep up to 8 requests each outstanding, so the request channel is never idle for want of a request. Fills return 32 cycles after the memory read leaves, snoop answers 16 cycles after the snoop, and output credits 2 cycles after each flit. The own cluster adds a request on the cluster port in about 20% of the cycles.
+
+The run warms up in steps of 2,000 cycles until every footprint line has been installed, at least 10,000 cycles have passed, and both the valid directory lines and the lines held by clusters changed by less than 2% in the last step. It then measures a window of 8,000 cycles and prints:
+
+* ``FIGURE lookups_per_cycle X``, the completions seen in the window divided by its length (every request gives exactly one completion),
+* one ``occupancy`` line per channel in flits per cycle,
+* the request mix, the victims and the ``LOOKUPS`` register rate over the window as a cross-check,
+* ``FIGURE cycles N`` at the end of every run.
+
+The run fails when the figure is below 0.85.
+
+.. list-table:: Workload results on the A0 RTL (slice 11)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - lookups per cycle
+     - 0.930
+   * - request in
+     - 0.929 flits per cycle
+   * - response in
+     - 0.953
+   * - snoop out
+     - 0.440
+   * - memory out
+     - 0.589
+   * - completion out
+     - 0.930
+   * - routed request out
+     - 0.198
+
+Note that the response channel is the busiest, at about 1.02 flits per lookup, because the 30% evicts must be balanced by invalidations of other copies.
+
+Results
+-------
+
+.. list-table:: Runs on the A0 RTL
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Simulation time
+   * - ``workload``
+     - pass, 0.930 lookups per cycle
+     - 2.4 s
+   * - ``conflict``
+     - pass
+     - 0.7 s
+   * - ``victims``
+     - fails, see below
+     - 0.6 s
+   * - ``ecc``
+     - pass
+     - 1.0 s
+   * - ``credits``
+     - pass
+     - 0.4 s
+   * - ``selector``
+     - pass
+     - 0.2 s
+   * - ``latency``
+     - pass, 7 or 8 cycles in every case
+     - 0.1 s
+   * - ``ring``
+     - pass
+     - 0.6 s
+   * - ``core_reset``
+     - pass
+     - 0.7 s
+   * - ``ring_reset``
+     - pass
+     - 0.5 s
+   * - ``ordering``
+     - pass
+     - 0.7 s
+   * - ``random``
+     - pass
+     - 0.4 s
+
+The ``victims`` run fails in its last case. When an evict has emptied the only free way of the share but its entry is still in the tracker (its completion waits for a credit), the slice back-invalidates another valid line of the share instead of using the invalid way. The Coucal-HA interface document, section Transactions, says that a miss needs a victim only when the set has no invalid way in the requester's share. The outcome is safe for coherence and data, and costs one needless back-invalidate. Either the RTL or that sentence must change. The random mix reaches the same case with other seeds (seed 14 on slice 14, for example).
+
+Running a test by hand
+----------------------
+
+You build the bench once with Verilator from the project root. The kit's ``fakeram_256x128`` model ORs each write into the old word, so you first make a copy whose write replaces the word:
+
+.. code-block:: sh
+
+   mkdir -p build/bench
+   sed 's/(wd_in) | (mem\[addr_in\])/wd_in/' \
+     $FLOW_HOME/platforms/asap7/verilog/fakeram_256x128.v > build/bench/fakeram_256x128.v
+   verilator --binary --timing -j 4 -Wno-fatal --top-module coucal_ha_tb -Mdir build/bench \
+     model/coucal_ref_pkg.sv rtl/coucal_pkg.sv $(ls rtl/*.sv | grep -v coucal_pkg.sv) \
+     build/bench/fakeram_256x128.v tb/models/fakeram7_128x64.sv \
+     $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+     tb/coucal_ha_tb.sv
+
+Then run one line of ``tb/runs.txt``:
+
+.. code-block:: sh
+
+   build/bench/Vcoucal_ha_tb +test=ecc +slice=7 +period_ns=1.176
+
+.. list-table:: Plusargs
+   :header-rows: 1
+
+   * - Plusarg
+     - Meaning
+   * - ``+test=NAME``
+     - the run to perform
+   * - ``+slice=N``
+     - the ``slice_id`` strap, 0 to 23
+   * - ``+seed=N``
+     - seed of the bench's random numbers
+   * - ``+period_ns=X``
+     - core clock period, 1.176 by default
+   * - ``+trace_line=HEX``
+     - print every request, flit and cluster event of one line address
+   * - ``+trace_set``
+     - with ``+trace_line``, trace every line of that line's bank and set
+
+All twelve runs take about 8 s of simulation together on this machine, and the build about 3 minutes. A run passes when its last line is ``BENCH PASS``.
+
+The checks were seen to fail: with a wrapper that corrupts one port at a time (snoop completion count, a lost completion, a forward cluster, a write's data cluster, response epochs, ``cl_req_ready`` forced high, a surplus request credit, the ring error flag, the routed destination, a read's entry number, doubled snoop credits), each of the twelve faults made its run fail, and the run without a fault passed.
+
+Assumptions
+-----------
+
+Where the specification leaves a point open, the bench assumes the following:
+
+* The reset epoch is 1 after the first release of the core reset, because both resets asserted together clear it and the release advances it.
+* A snoop's completion count may include a completion that leaves in the same cycle as the snoop.
+* A back-invalidate may appear before or after the first flit of the miss that chose its victim, and the miss may complete before it.
+* The ring reset ends two ring cycles after ``ring_rst_n`` rises (the synchronizer), so the first access after it is sent in the third ring cycle.
+* A write to a read-only register leaves it unchanged, with or without the error flag.
+* A frame that arrives while the node sends a reply is dropped as a whole.
+
+Not checked
+-----------
+
+* The generation and epoch fields of posted memory writes, which are defined for reads only.
+* Whether the generation bit toggles at every allocation, beyond the dropping of a response with a wrong generation.
+* Requests on ``ms_req_in`` for lines homed at another slice.
+* The exact victim way and the not-recently-used order, and whether a victim was taken while a removal of the same set raced it: when an evict empties a way in the same set as a concurrent miss, either outcome is accepted.
+* The reply timing of the ring node beyond its order, and the exact cycle of a core or ring reset release inside the synchronizers.
+* B0 read combining. The bench reads ``ID`` and fails on any revision other than A0.
+* Scan shift and ``test_mode``, which stay low.

@@ -1,0 +1,2661 @@
+// Coucal-HA top-level testbench
+`timescale 1ns/1ps
+module coucal_ha_tb;
+
+  import coucal_ref_pkg::*;
+
+  // Output channels with credits
+  localparam int CH_ROUTED = 0;
+  localparam int CH_SNOOP = 1;
+  localparam int CH_COMPLETION = 2;
+  localparam int CH_MEMORY = 3;
+
+  // Cluster line states
+  localparam byte CL_INVALID = 0;
+  localparam byte CL_SHARED = 1;
+  localparam byte CL_EXCLUSIVE = 2;
+
+  // Response kinds
+  localparam int KIND_ACK = 0;
+  localparam int KIND_FILL = 1;
+  localparam int KIND_STALE = 2;
+
+  // Run options
+  string test_name = "workload";
+  int seed = 1;
+  real period_ns = 1.176;
+  int slice = 5;
+
+  // Clocks, resets and straps
+  logic clk = 1'b0;
+  logic ring_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic ring_rst_n = 1'b0;
+  logic [4:0] slice_id = 5'd5;
+
+  // Mesh stop ports
+  logic ms_req_in_valid = 1'b0;
+  logic [95:0] ms_req_in_flit = '0;
+  logic ms_req_in_credit;
+  logic ms_req_out_valid;
+  logic [95:0] ms_req_out_flit;
+  logic ms_req_out_credit = 1'b0;
+  logic ms_snp_out_valid;
+  logic [95:0] ms_snp_out_flit;
+  logic ms_snp_out_credit = 1'b0;
+  logic ms_rsp_in_valid = 1'b0;
+  logic [31:0] ms_rsp_in_flit = '0;
+  logic ms_rsp_in_credit;
+  logic ms_cmp_out_valid;
+  logic [63:0] ms_cmp_out_flit;
+  logic ms_cmp_out_credit = 1'b0;
+  logic ms_mem_out_valid;
+  logic [95:0] ms_mem_out_flit;
+  logic ms_mem_out_credit = 1'b0;
+
+  // Cluster port
+  logic cl_req_valid = 1'b0;
+  logic [95:0] cl_req_data = '0;
+  logic cl_req_ready;
+
+  // Register ring and test ports
+  logic [7:0] cfg_in_data = 8'd0;
+  logic cfg_in_frame = 1'b0;
+  logic [7:0] cfg_out_data;
+  logic cfg_out_frame;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [8:0] scan_in = '0;
+  logic [8:0] scan_out;
+
+  // Core clock from the period option
+  initial begin
+    real half;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.176;
+    half = period_ns / 2.0;
+    #(half);
+    forever begin
+      clk = ~clk;
+      #(half);
+    end
+  end
+
+  // Ring clock at 100 MHz with its own phase
+  initial begin
+    #3.3;
+    forever begin
+      ring_clk = ~ring_clk;
+      #5.0;
+    end
+  end
+
+  coucal_ha dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .slice_id(slice_id),
+    .ms_req_in_valid(ms_req_in_valid),
+    .ms_req_in_flit(ms_req_in_flit),
+    .ms_req_in_credit(ms_req_in_credit),
+    .ms_req_out_valid(ms_req_out_valid),
+    .ms_req_out_flit(ms_req_out_flit),
+    .ms_req_out_credit(ms_req_out_credit),
+    .ms_snp_out_valid(ms_snp_out_valid),
+    .ms_snp_out_flit(ms_snp_out_flit),
+    .ms_snp_out_credit(ms_snp_out_credit),
+    .ms_rsp_in_valid(ms_rsp_in_valid),
+    .ms_rsp_in_flit(ms_rsp_in_flit),
+    .ms_rsp_in_credit(ms_rsp_in_credit),
+    .ms_cmp_out_valid(ms_cmp_out_valid),
+    .ms_cmp_out_flit(ms_cmp_out_flit),
+    .ms_cmp_out_credit(ms_cmp_out_credit),
+    .ms_mem_out_valid(ms_mem_out_valid),
+    .ms_mem_out_flit(ms_mem_out_flit),
+    .ms_mem_out_credit(ms_mem_out_credit),
+    .cl_req_valid(cl_req_valid),
+    .cl_req_data(cl_req_data),
+    .cl_req_ready(cl_req_ready),
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .cfg_in_data(cfg_in_data),
+    .cfg_in_frame(cfg_in_frame),
+    .cfg_out_data(cfg_out_data),
+    .cfg_out_frame(cfg_out_frame),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Bench state
+  coucal_ref_model model;
+  longint cycle = 0;
+  int error_count = 0;
+  bit finished = 0;
+  event cycle_done;
+  longint last_progress = 0;
+  longint max_cycles = 400000;
+  longint hang_limit = 30000;
+  int tracker_depth = 48;
+  int expected_epoch = 1;
+
+  // Reset state
+  bit core_reset_active = 1'b1;
+  longint core_reset_cycle = 0;
+  longint core_release_cycle = 0;
+  longint req_credit_cycles[$];
+  longint rsp_credit_cycles[$];
+
+  // Input credits held by the mesh stop
+  int req_credits = 0;
+  int rsp_credits = 0;
+
+  // Output channel accounting
+  int out_used[4];
+  typedef struct {
+    int channel;
+    longint due;
+  } credit_t;
+  credit_t credit_due[$];
+  int credits_pending[4];
+  bit credit_hold[4];
+  int credit_delay = 2;
+  int late_credits[4];
+  bit late_credit_release = 0;
+  int expected_credit_errors = 0;
+  longint channel_flits[6];
+
+  // Memory controller and line data
+  int memory_data[MAX_LINES];
+  int golden[MAX_LINES];
+  int version_counter = 0;
+  int fill_delay = 32;
+  bit hold_fill = 0;
+
+  // Responses waiting for the response channel
+  typedef struct {
+    longint ready;
+    logic [31:0] flit;
+    int kind;
+    longint line;
+    int target;
+    bit eviction;
+    bit dirty;
+    int version;
+    int request_id;
+  } response_t;
+  response_t responses[$];
+  response_t stale_pool[$];
+  int snoop_delay = 16;
+  bit hold_eviction_acks = 0;
+  int stale_sent = 0;
+
+  // Cluster models
+  byte cluster_state[CLUSTERS][MAX_LINES];
+  bit cluster_dirty[CLUSTERS][MAX_LINES];
+  int cluster_data[CLUSTERS][MAX_LINES];
+  bit cluster_busy[CLUSTERS][MAX_LINES];
+  bit cluster_evicting[CLUSTERS][MAX_LINES];
+  bit incoming_valid[CLUSTERS][MAX_LINES];
+  int incoming_data[CLUSTERS][MAX_LINES];
+  longint incoming_time[CLUSTERS][MAX_LINES];
+  int data_lag = 0;
+  int held_list[CLUSTERS][MAX_LINES];
+  int held_pos[CLUSTERS][MAX_LINES];
+  int held_count[CLUSTERS];
+  int outstanding[CLUSTERS];
+  bit txn_busy[CLUSTERS][256];
+  int next_txn[CLUSTERS];
+  int received[CLUSTERS];
+  int write_percent = 50;
+
+  // Snoops waiting at a cluster for their completion count
+  typedef struct {
+    int cluster;
+    logic [95:0] flit;
+  } waiting_snoop_t;
+  waiting_snoop_t snoop_wait[$];
+
+  // Completions travelling to the clusters
+  typedef struct {
+    int cluster;
+    int request_id;
+    longint deliver;
+  } delivery_t;
+  delivery_t completions_in_mesh[$];
+  longint last_delivery[CLUSTERS];
+  int cmp_delay = 1;
+  longint cmp_hold_until[CLUSTERS];
+
+  // Requests waiting for the request channel
+  typedef struct {
+    logic [95:0] flit;
+    int cluster;
+    int op;
+    longint line;
+    bit dirty;
+    bit gpu;
+    int txn;
+    int version;
+    bit bad;
+  } send_t;
+  send_t send_q[$];
+  longint requests_sent = 0;
+  int bad_sent = 0;
+
+  // Random traffic generator
+  bit gen_active = 0;
+  int gen_pool[$];
+  int gen_max_outstanding = 8;
+  int gen_read_shared = 55;
+  int gen_read_unique = 15;
+  int gen_cluster = 0;
+  int gen_clusters = CLUSTERS;
+  longint gen_count[3];
+  int prng_state = 1;
+
+  // Cluster port and routed requests
+  logic [95:0] cl_q[$];
+  logic [95:0] routed_expect[$];
+  int cl_gen_rate = 0;
+  longint cl_accepted = 0;
+  longint routed_seen = 0;
+  int cl_ready_check = 1;
+
+  // Ring master
+  typedef struct {
+    bit frame;
+    byte unsigned data;
+    bit drop;
+  } ring_byte_t;
+  ring_byte_t ring_tx[$];
+  longint ring_cycle = 0;
+  event ring_cycle_done;
+  bit ring_expect_frame = 0;
+  byte unsigned ring_expect_data = 0;
+  bit ring_expect_valid = 0;
+  int ring_taken_left = 0;
+  bit ring_busy = 0;
+  bit ring_reply_wait = 0;
+  bit ring_reply_done = 0;
+  int ring_reply_count = 0;
+  byte unsigned ring_reply[6];
+  bit ring_aborted = 0;
+  bit ring_reset_active = 1'b1;
+  longint ring_reset_cycle = 0;
+  int ring_passed = 0;
+
+  // Register expectations
+  longint lookups_base = 0;
+
+  // Line traced on the console
+  longint trace_line = -1;
+  bit trace_set = 0;
+
+  // Tell whether a line is traced
+  function automatic bit traced(longint line);
+    if (trace_line < 0)
+      return 0;
+    return line == trace_line || (trace_set && line_bank_set(line) == line_bank_set(trace_line));
+  endfunction
+
+  // Random numbers
+  function automatic int random_int();
+    int x;
+    x = prng_state;
+    x ^= x << 13;
+    x ^= x >>> 17;
+    x ^= x << 5;
+    if (x == 0)
+      x = 1;
+    prng_state = x;
+    return x & 32'h7fffffff;
+  endfunction
+
+  function automatic int random_below(int n);
+    if (n <= 1)
+      return 0;
+    return random_int() % n;
+  endfunction
+
+  // Report a failed check
+  function automatic void fail(string message);
+    error_count++;
+    $display("BENCH FAIL %s (cycle %0d, %0t)", message, cycle, $realtime);
+    // Stop here rather than through finish_run, which drains the model's errors through this function again
+    if (error_count >= 10) begin
+      $display("BENCH FAIL stopped after %0d failed checks", error_count);
+      $finish;
+    end
+  endfunction
+
+  function automatic void drain_model_errors();
+    while (model.errors.size() > 0) begin
+      string message;
+      message = model.errors.pop_front();
+      fail(message);
+    end
+  endfunction
+
+  // End the run
+  function automatic void finish_run();
+    if (finished)
+      return;
+    finished = 1;
+    if (model != null)
+      drain_model_errors();
+    $display("[bench] %s: %0d requests, %0d completions, %0d core cycles, %0d errors", test_name, requests_sent,
+             model == null ? 0 : model.lookups, cycle, error_count);
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d checks failed", error_count);
+    $finish;
+  endfunction
+
+  // Reset all bench state
+  function automatic void init_bench();
+    for (int ch = 0; ch < 4; ch++) begin
+      out_used[ch] = 0;
+      credits_pending[ch] = 0;
+      credit_hold[ch] = 0;
+      late_credits[ch] = 0;
+    end
+    credit_due.delete();
+    for (int k = 0; k < 6; k++)
+      channel_flits[k] = 0;
+    for (int li = 0; li < MAX_LINES; li++) begin
+      memory_data[li] = 0;
+      golden[li] = 0;
+    end
+    clear_clusters();
+    for (int k = 0; k < 3; k++)
+      gen_count[k] = 0;
+  endfunction
+
+  function automatic void clear_clusters();
+    for (int c = 0; c < CLUSTERS; c++) begin
+      for (int li = 0; li < MAX_LINES; li++) begin
+        cluster_state[c][li] = CL_INVALID;
+        cluster_dirty[c][li] = 0;
+        cluster_data[c][li] = 0;
+        cluster_busy[c][li] = 0;
+        cluster_evicting[c][li] = 0;
+        incoming_valid[c][li] = 0;
+        incoming_data[c][li] = 0;
+        incoming_time[c][li] = 0;
+        held_pos[c][li] = -1;
+        held_list[c][li] = 0;
+      end
+      for (int t = 0; t < 256; t++)
+        txn_busy[c][t] = 0;
+      held_count[c] = 0;
+      outstanding[c] = 0;
+      next_txn[c] = 0;
+      received[c] = 0;
+      cmp_hold_until[c] = 0;
+      last_delivery[c] = 0;
+    end
+    snoop_wait.delete();
+    completions_in_mesh.delete();
+  endfunction
+
+  function automatic bit is_gpu(int c);
+    return c >= 16;
+  endfunction
+
+  // Held-line lists for choosing evicts
+  function automatic void hold_line(int c, int li);
+    if (held_pos[c][li] >= 0)
+      return;
+    held_pos[c][li] = held_count[c];
+    held_list[c][held_count[c]] = li;
+    held_count[c]++;
+  endfunction
+
+  function automatic void unhold_line(int c, int li);
+    int pos;
+    int last;
+    pos = held_pos[c][li];
+    if (pos < 0)
+      return;
+    last = held_list[c][held_count[c] - 1];
+    held_list[c][pos] = last;
+    held_pos[c][last] = pos;
+    held_count[c]--;
+    held_pos[c][li] = -1;
+  endfunction
+
+  function automatic int holdings();
+    int n;
+    n = 0;
+    for (int c = 0; c < CLUSTERS; c++)
+      n += held_count[c];
+    return n;
+  endfunction
+
+  function automatic int new_version();
+    version_counter++;
+    return version_counter;
+  endfunction
+
+  // Allocate a transaction number
+  function automatic int allocate_txn(int c);
+    for (int k = 0; k < 256; k++) begin
+      int t;
+      t = (next_txn[c] + k) % 256;
+      if (!txn_busy[c][t]) begin
+        txn_busy[c][t] = 1;
+        next_txn[c] = (t + 1) % 256;
+        return t;
+      end
+    end
+    fail($sformatf("bench ran out of transaction numbers for cluster %0d", c));
+    return 0;
+  endfunction
+
+  function automatic longint line_pa(longint line);
+    return (line << 6) | longint'(random_below(64));
+  endfunction
+
+  // Queue a request of a cluster, keeping the cluster obligations
+  function automatic bit request_line(int c, int op, int li, bit force_request = 0);
+    send_t s;
+    longint line;
+    line = model.line_address[li];
+    if (cluster_busy[c][li]) begin
+      if (!force_request)
+        fail($sformatf("bench tried a second request of cluster %0d to line 0x%010h", c, line));
+      return 0;
+    end
+    if (!force_request) begin
+      if (op == OP_READ_SHARED && cluster_state[c][li] != CL_INVALID)
+        return 0;
+      if (op == OP_READ_UNIQUE && cluster_state[c][li] == CL_EXCLUSIVE)
+        return 0;
+      if (op == OP_EVICT && cluster_state[c][li] == CL_INVALID)
+        return 0;
+    end
+    s.cluster = c;
+    s.op = op;
+    s.line = line;
+    s.gpu = is_gpu(c);
+    s.dirty = 0;
+    s.version = 0;
+    s.bad = 0;
+    if (op == OP_EVICT) begin
+      s.dirty = cluster_dirty[c][li];
+      s.version = cluster_data[c][li];
+      cluster_evicting[c][li] = 1;
+      unhold_line(c, li);
+    end
+    s.txn = allocate_txn(c);
+    s.flit = request_flit(op, s.dirty, s.gpu, c, s.txn, slice, line_pa(line));
+    cluster_busy[c][li] = 1;
+    outstanding[c]++;
+    send_q.push_back(s);
+    if (traced(line))
+      $display("[trace] %0d cluster %0d line 0x%0h requests %s txn %0d (state %0d)", cycle, c, line, op_name(op), s.txn, cluster_state[c][li]);
+    return 1;
+  endfunction
+
+  function automatic void send_bad_request(int op, int requester, longint line);
+    send_t s;
+    s.cluster = requester;
+    s.op = op;
+    s.line = line;
+    s.gpu = 0;
+    s.dirty = 0;
+    s.version = 0;
+    s.txn = random_below(256);
+    s.bad = 1;
+    s.flit = request_flit(op, 0, 0, requester, s.txn, slice, line_pa(line));
+    send_q.push_back(s);
+  endfunction
+
+  // Move data toward a requester
+  function automatic void deliver_data(int c, int li, int version, string source, longint arrival);
+    if (!cluster_busy[c][li] || cluster_evicting[c][li]) begin
+      fail($sformatf("%s sends line 0x%010h to cluster %0d, which has no read of it outstanding", source,
+                     model.line_address[li], c));
+      return;
+    end
+    if (incoming_valid[c][li])
+      fail($sformatf("%s sends line 0x%010h to cluster %0d a second time", source, model.line_address[li], c));
+    incoming_valid[c][li] = 1;
+    incoming_data[c][li] = version;
+    incoming_time[c][li] = arrival;
+  endfunction
+
+  // Queue a response flit
+  function automatic void queue_response(longint ready, logic [31:0] flit, int kind, longint line, int target,
+                                         bit eviction, bit dirty, int version, int request_id);
+    response_t r;
+    r.ready = ready;
+    r.flit = flit;
+    r.kind = kind;
+    r.line = line;
+    r.target = target;
+    r.eviction = eviction;
+    r.dirty = dirty;
+    r.version = version;
+    r.request_id = request_id;
+    responses.push_back(r);
+  endfunction
+
+  function automatic void invalidate_copy(int c, int li);
+    cluster_state[c][li] = CL_INVALID;
+    cluster_dirty[c][li] = 0;
+    unhold_line(c, li);
+  endfunction
+
+  // Answer one snoop at a cluster
+  function automatic void answer_snoop(int c, logic [95:0] flit);
+    int op;
+    int forward;
+    longint line;
+    int li;
+    bit dirty;
+    int version;
+    byte st;
+    op = int'(flit[1:0]);
+    forward = int'(flit[11:7]);
+    line = longint'(flit[75:38]);
+    li = model.known(line);
+    dirty = 0;
+    version = 0;
+    if (traced(line))
+      $display("[trace] %0d cluster %0d line 0x%0h answers %s, state %0d received %0d", cycle, c, line, snoop_name(op),
+               cluster_state[c][li], received[c]);
+    if (li >= 0) begin
+      st = cluster_state[c][li];
+      dirty = cluster_dirty[c][li];
+      version = cluster_data[c][li];
+      if (st == CL_INVALID)
+        fail($sformatf("%s reaches cluster %0d, which does not hold line 0x%010h", snoop_name(op), c, line));
+      else if ((op == SNP_SHARE || op == SNP_INVALIDATE_FORWARD) && st != CL_EXCLUSIVE)
+        fail($sformatf("%s reaches cluster %0d, which holds line 0x%010h only shared", snoop_name(op), c, line));
+      else if (op == SNP_INVALIDATE && st != CL_SHARED)
+        fail($sformatf("snoop-invalidate reaches cluster %0d, which owns line 0x%010h", c, line));
+      if (st != CL_INVALID) begin
+        case (op)
+          SNP_SHARE: begin
+            if (forward < CLUSTERS)
+              deliver_data(forward, li, version, $sformatf("snoop-share answer of cluster %0d", c), cycle);
+            cluster_state[c][li] = CL_SHARED;
+            cluster_dirty[c][li] = 0;
+          end
+          SNP_INVALIDATE_FORWARD: begin
+            if (forward < CLUSTERS)
+              deliver_data(forward, li, version, $sformatf("snoop-invalidate-forward answer of cluster %0d", c),
+                           cycle);
+            invalidate_copy(c, li);
+          end
+          default:
+            invalidate_copy(c, li);
+        endcase
+      end
+    end
+    queue_response(cycle + snoop_delay,
+                   response_flit(dirty ? RSP_DIRTY : RSP_CLEAN, c, flit[20], int'(flit[26:21]), flit[27],
+                                 int'(flit[29:28])),
+                   KIND_ACK, line, c, flit[20], dirty, version, -1);
+  endfunction
+
+  // Answer the snoops whose completion count has been reached
+  function automatic void process_snoops(int c);
+    int k;
+    k = 0;
+    while (k < snoop_wait.size()) begin
+      int count;
+      if (snoop_wait[k].cluster != c) begin
+        k++;
+        continue;
+      end
+      count = int'(snoop_wait[k].flit[37:30]);
+      if (((received[c] - count) & 255) >= 128)
+        break;
+      begin
+        logic [95:0] flit;
+        flit = snoop_wait[k].flit;
+        snoop_wait.delete(k);
+        answer_snoop(c, flit);
+      end
+    end
+  endfunction
+
+  // Deliver a completion to its cluster
+  function automatic void deliver_completion(int c, int id);
+    int li;
+    int op;
+    li = model.requests[id].line;
+    op = model.requests[id].completion_op;
+    received[c]++;
+    if (traced(model.line_address[li]))
+      $display("[trace] %0d cluster %0d line 0x%0h receives completion %0d (received %0d)", cycle, c,
+               model.line_address[li], op, received[c]);
+    case (op)
+      CMP_GRANT_SHARED, CMP_GRANT_EXCLUSIVE: begin
+        if (incoming_valid[c][li]) begin
+          cluster_data[c][li] = incoming_data[c][li];
+          cluster_dirty[c][li] = 0;
+        end
+        cluster_state[c][li] = (op == CMP_GRANT_SHARED) ? CL_SHARED : CL_EXCLUSIVE;
+        if (op == CMP_GRANT_SHARED)
+          cluster_dirty[c][li] = 0;
+        hold_line(c, li);
+        if (op == CMP_GRANT_EXCLUSIVE && random_below(100) < write_percent) begin
+          cluster_data[c][li] = new_version();
+          cluster_dirty[c][li] = 1;
+          golden[li] = cluster_data[c][li];
+        end
+      end
+      default: begin
+        cluster_state[c][li] = CL_INVALID;
+        cluster_dirty[c][li] = 0;
+        cluster_evicting[c][li] = 0;
+        unhold_line(c, li);
+      end
+    endcase
+    incoming_valid[c][li] = 0;
+    cluster_busy[c][li] = 0;
+    txn_busy[c][model.requests[id].txn] = 0;
+    outstanding[c]--;
+  endfunction
+
+  // Check the data that a grant hands over
+  function automatic void check_grant_data(int id);
+    int c;
+    int li;
+    int version;
+    c = model.requests[id].cluster;
+    li = model.requests[id].line;
+    if (model.requests[id].completion_op == CMP_EVICT_DONE)
+      return;
+    if (model.requests[id].data_expected && !incoming_valid[c][li]) begin
+      fail($sformatf("grant of line 0x%010h to cluster %0d, but no data was sent to it", model.line_address[li], c));
+      return;
+    end
+    if (incoming_valid[c][li])
+      version = incoming_data[c][li];
+    else if (cluster_state[c][li] != CL_INVALID)
+      version = cluster_data[c][li];
+    else begin
+      fail($sformatf("grant of line 0x%010h to cluster %0d, which has neither data nor a copy",
+                     model.line_address[li], c));
+      return;
+    end
+    if (version != golden[li])
+      fail($sformatf("cluster %0d is granted line 0x%010h with data version %0d, the latest written is %0d", c,
+                     model.line_address[li], version, golden[li]));
+  endfunction
+
+  // Count a flit of an output channel
+  function automatic void output_flit(int ch);
+    out_used[ch]++;
+    if (out_used[ch] > OUT_CREDITS)
+      fail($sformatf("output channel %0d sent a flit without a credit (%0d flits in the mesh stop buffer)", ch,
+                     out_used[ch]));
+    begin
+      credit_t credit;
+      credit.channel = ch;
+      credit.due = cycle + credit_delay;
+      credit_due.push_back(credit);
+      credits_pending[ch]++;
+    end
+  endfunction
+
+  // Check a routed request against the cluster port
+  function automatic void check_routed(logic [95:0] flit);
+    logic [95:0] expected;
+    routed_seen++;
+    if (routed_expect.size() == 0) begin
+      fail($sformatf("routed request 0x%024h leaves with no request taken at the cluster port", flit));
+      return;
+    end
+    expected = routed_expect.pop_front();
+    if (flit !== expected)
+      fail($sformatf("routed request 0x%024h, expected 0x%024h (destination %0d)", flit, expected,
+                     int'(expected[21:17])));
+  endfunction
+
+  // Handle a memory flit
+  function automatic void memory_flit(logic [95:0] flit);
+    int id;
+    int version;
+    int li;
+    model.observe_memory(flit, cycle, id, version);
+    li = model.known(longint'(flit[48:11]));
+    if (li < 0)
+      return;
+    if (flit[1:0] == 2'(MEM_READ) && id >= 0) begin
+      deliver_data(model.requests[id].cluster, li, memory_data[li], "memory read", cycle + fill_delay + data_lag);
+      queue_response(cycle + fill_delay, response_flit(RSP_FILL, 0, 0, int'(flit[7:2]), flit[8], int'(flit[10:9])),
+                     KIND_FILL, model.line_address[li], 0, 0, 0, 0, id);
+    end else if (flit[1:0] == 2'(MEM_WRITE) && version >= 0) begin
+      if (version != golden[li])
+        fail($sformatf("memory write of line 0x%010h carries data version %0d, the latest written is %0d",
+                       model.line_address[li], version, golden[li]));
+      memory_data[li] = version;
+    end
+  endfunction
+
+  // Handle a completion flit
+  function automatic void completion_flit(logic [63:0] flit);
+    int id;
+    int c;
+    delivery_t d;
+    id = model.observe_completion(flit, cycle);
+    if (id < 0)
+      return;
+    check_grant_data(id);
+    c = model.requests[id].cluster;
+    d.cluster = c;
+    d.request_id = id;
+    d.deliver = cycle + cmp_delay;
+    if (cmp_hold_until[c] > d.deliver)
+      d.deliver = cmp_hold_until[c];
+    if (last_delivery[c] > d.deliver)
+      d.deliver = last_delivery[c];
+    last_delivery[c] = d.deliver;
+    completions_in_mesh.push_back(d);
+  endfunction
+
+  // Choose the next response for the response channel
+  function automatic int pick_response();
+    int best;
+    best = -1;
+    foreach (responses[k]) begin
+      if (responses[k].ready <= cycle &&
+          !(responses[k].kind == KIND_ACK && responses[k].eviction && hold_eviction_acks) &&
+          !(responses[k].kind == KIND_FILL && hold_fill)) begin
+        if (best < 0 || responses[k].ready < responses[best].ready)
+          best = k;
+      end
+    end
+    return best;
+  endfunction
+
+  // Generate one legal request of the random mix
+  function automatic void generate_request();
+    int c;
+    int roll;
+    int op;
+    int tries;
+    c = -1;
+    for (int k = 0; k < gen_clusters; k++) begin
+      int candidate;
+      candidate = (gen_cluster + k) % gen_clusters;
+      if (outstanding[candidate] < gen_max_outstanding) begin
+        c = candidate;
+        break;
+      end
+    end
+    if (c < 0)
+      return;
+    gen_cluster = (c + 1) % gen_clusters;
+    roll = random_below(100);
+    op = roll < gen_read_shared ? OP_READ_SHARED : (roll < gen_read_shared + gen_read_unique ? OP_READ_UNIQUE
+                                                    : OP_EVICT);
+    if (op == OP_EVICT) begin
+      if (held_count[c] > 0) begin
+        int li;
+        li = held_list[c][random_below(held_count[c])];
+        if (!cluster_busy[c][li] && request_line(c, OP_EVICT, li)) begin
+          gen_count[OP_EVICT]++;
+          return;
+        end
+      end
+      op = OP_READ_SHARED;
+    end
+    for (tries = 0; tries < 8; tries++) begin
+      int li;
+      li = gen_pool[random_below(gen_pool.size())];
+      if (cluster_busy[c][li])
+        continue;
+      if (op == OP_READ_SHARED && cluster_state[c][li] != CL_INVALID)
+        continue;
+      if (op == OP_READ_UNIQUE && cluster_state[c][li] == CL_EXCLUSIVE)
+        continue;
+      if (request_line(c, op, li)) begin
+        gen_count[op]++;
+        return;
+      end
+    end
+  endfunction
+
+  // Generate a cluster-port request with any address
+  function automatic void generate_cluster_port();
+    longint pa;
+    int kind;
+    kind = random_below(8);
+    pa = {random_int(), random_int()};
+    pa &= 64'hFFF_FFFF_FFFF;
+    if (kind == 0)
+      pa = 0;
+    else if (kind == 1)
+      pa = 64'hFFF_FFFF_FFFF;
+    else if (kind == 2)
+      pa = (longint'(random_below(1 << 20)) * 24 + 23) << 6;
+    cl_q.push_back(request_flit(random_below(3), random_below(2), random_below(2), random_below(24),
+                                random_below(256), random_below(32), pa));
+  endfunction
+
+  // One core cycle of the mesh stop, memory controller and clusters
+  always @(negedge clk) begin
+    if (!finished && model != null) begin
+      core_step();
+      -> cycle_done;
+    end
+  end
+
+  function automatic void core_step();
+    bit req_out_v;
+    bit snp_v;
+    bit cmp_v;
+    bit mem_v;
+    logic [95:0] req_out_f;
+    logic [95:0] snp_f;
+    logic [63:0] cmp_f;
+    logic [95:0] mem_f;
+    bit req_credit;
+    bit rsp_credit;
+    bit ready;
+    int completion_now;
+    cycle++;
+
+    // Sample the outputs
+    req_out_v = ms_req_out_valid;
+    req_out_f = ms_req_out_flit;
+    snp_v = ms_snp_out_valid;
+    snp_f = ms_snp_out_flit;
+    cmp_v = ms_cmp_out_valid;
+    cmp_f = ms_cmp_out_flit;
+    mem_v = ms_mem_out_valid;
+    mem_f = ms_mem_out_flit;
+    req_credit = ms_req_in_credit;
+    rsp_credit = ms_rsp_in_credit;
+    ready = cl_req_ready;
+
+    // Check quiet ports during a core reset
+    if (core_reset_active) begin
+      cl_ready_check = 0;
+      if (cycle > core_reset_cycle) begin
+        if (req_out_v === 1'b1 || snp_v === 1'b1 || cmp_v === 1'b1 || mem_v === 1'b1)
+          fail("an output channel is valid while the core is in reset");
+        if (req_credit === 1'b1 || rsp_credit === 1'b1)
+          fail("an input credit is returned while the core is in reset");
+        if (ready === 1'b1)
+          fail("cl_req_ready is high while the core is in reset");
+      end
+      ms_req_in_valid = 1'b0;
+      ms_rsp_in_valid = 1'b0;
+      cl_req_valid = cl_q.size() > 0;
+      if (cl_q.size() > 0)
+        cl_req_data = cl_q[0];
+      drive_output_credits();
+      return;
+    end
+
+    // Trace one line
+    if (trace_line >= 0) begin
+      if (snp_v === 1'b1 && traced(longint'(snp_f[75:38])))
+        $display("[trace] %0d line 0x%0h snoop %0d target %0d eviction %0b entry %0d count %0d", cycle,
+                 snp_f[75:38], snp_f[1:0], snp_f[6:2], snp_f[20], snp_f[26:21], snp_f[37:30]);
+      if (mem_v === 1'b1 && traced(longint'(mem_f[48:11])))
+        $display("[trace] %0d line 0x%0h memory %0d cluster %0d", cycle, mem_f[48:11], mem_f[1:0], mem_f[53:49]);
+      if (cmp_v === 1'b1)
+        $display("[trace] %0d completion %0d cluster %0d txn %0d", cycle, cmp_f[1:0], cmp_f[6:2], cmp_f[14:7]);
+    end
+
+    // Observe the output channels
+    completion_now = cmp_v === 1'b1 ? int'(cmp_f[6:2]) : -1;
+    if (req_out_v === 1'b1) begin
+      output_flit(CH_ROUTED);
+      channel_flits[0]++;
+      check_routed(req_out_f);
+    end
+    if (snp_v === 1'b1) begin
+      int target;
+      output_flit(CH_SNOOP);
+      channel_flits[1]++;
+      last_progress = cycle;
+      model.observe_snoop(snp_f, cycle, completion_now);
+      target = int'(snp_f[6:2]);
+      if (target < CLUSTERS) begin
+        waiting_snoop_t w;
+        w.cluster = target;
+        w.flit = snp_f;
+        snoop_wait.push_back(w);
+        process_snoops(target);
+      end
+    end
+    if (mem_v === 1'b1) begin
+      output_flit(CH_MEMORY);
+      channel_flits[3]++;
+      last_progress = cycle;
+      memory_flit(mem_f);
+    end
+    if (cmp_v === 1'b1) begin
+      output_flit(CH_COMPLETION);
+      channel_flits[2]++;
+      last_progress = cycle;
+      completion_flit(cmp_f);
+    end
+    drain_model_errors();
+
+    // Deliver completions and answer snoops
+    begin
+      bit delivered[CLUSTERS];
+      bit blocked[CLUSTERS];
+      int k;
+      for (int c = 0; c < CLUSTERS; c++) begin
+        delivered[c] = 0;
+        blocked[c] = 0;
+      end
+      k = 0;
+      while (k < completions_in_mesh.size()) begin
+        int c;
+        int li;
+        c = completions_in_mesh[k].cluster;
+        li = model.requests[completions_in_mesh[k].request_id].line;
+
+        // A cluster takes its completion only with the data of its own read
+        if (blocked[c] || (incoming_valid[c][li] && incoming_time[c][li] > cycle)) begin
+          blocked[c] = 1;
+          k++;
+        end else if (completions_in_mesh[k].deliver <= cycle) begin
+          delivery_t d;
+          d = completions_in_mesh[k];
+          completions_in_mesh.delete(k);
+          deliver_completion(d.cluster, d.request_id);
+          delivered[d.cluster] = 1;
+        end else begin
+          blocked[c] = 1;
+          k++;
+        end
+      end
+      for (int c = 0; c < CLUSTERS; c++) begin
+        if (delivered[c])
+          process_snoops(c);
+      end
+    end
+
+    // Send one response
+    ms_rsp_in_valid = 1'b0;
+    ms_rsp_in_flit = '0;
+    if (rsp_credits > 0) begin
+      int k;
+      k = pick_response();
+      if (k >= 0) begin
+        response_t r;
+        r = responses[k];
+        responses.delete(k);
+        ms_rsp_in_valid = 1'b1;
+        ms_rsp_in_flit = r.flit;
+        rsp_credits--;
+        channel_flits[5]++;
+        if (r.kind == KIND_ACK)
+          model.ack_sent(r.line, r.target, r.eviction, r.dirty, r.version, cycle);
+        else if (r.kind == KIND_FILL)
+          model.fill_sent(r.request_id);
+        else
+          stale_sent++;
+      end
+    end
+
+    // Send one request
+    ms_req_in_valid = 1'b0;
+    ms_req_in_flit = '0;
+    if (req_credits > 0 && send_q.size() > 0) begin
+      send_t s;
+      s = send_q.pop_front();
+      ms_req_in_valid = 1'b1;
+      ms_req_in_flit = s.flit;
+      req_credits--;
+      channel_flits[4]++;
+      if (s.bad)
+        bad_sent++;
+      else begin
+        void'(model.add_request(s.line, s.cluster, s.op, s.dirty, s.gpu, s.txn, s.version, cycle));
+        requests_sent++;
+      end
+    end
+    drain_model_errors();
+
+    // Present the cluster port
+    cl_req_valid = cl_q.size() > 0;
+    cl_req_data = cl_q.size() > 0 ? cl_q[0] : '0;
+    if (cl_q.size() > 0 && ready === 1'b1) begin
+      logic [95:0] taken;
+      taken = cl_q.pop_front();
+      taken[21:17] = 5'((taken[65:28]) % 24);
+      routed_expect.push_back(taken);
+      cl_accepted++;
+    end
+    if (ready !== 1'b1 && out_used[CH_ROUTED] == 0 && routed_expect.size() == 0)
+      cl_ready_check++;
+    else
+      cl_ready_check = 0;
+    if (cl_ready_check == 8)
+      fail("cl_req_ready stays low with every routed-request credit free and the selector empty");
+
+    // Return output credits
+    drive_output_credits();
+
+    // Take input credits for the next cycle
+    if (req_credit === 1'b1) begin
+      req_credits++;
+      req_credit_cycles.push_back(cycle);
+      if (req_credits > IN_CREDITS)
+        fail($sformatf("the slice returned request credits beyond its %0d buffer slots", IN_CREDITS));
+    end
+    if (rsp_credit === 1'b1) begin
+      rsp_credits++;
+      rsp_credit_cycles.push_back(cycle);
+      if (rsp_credits > IN_CREDITS)
+        fail($sformatf("the slice returned response credits beyond its %0d buffer slots", IN_CREDITS));
+    end
+
+    // Refill the generators
+    if (gen_active) begin
+      for (int k = 0; k < 2 && send_q.size() < 4; k++)
+        generate_request();
+    end
+    if (cl_gen_rate > 0 && cl_q.size() < 2 && random_below(100) < cl_gen_rate)
+      generate_cluster_port();
+
+    // Watch for hangs
+    if (cycle > max_cycles) begin
+      fail($sformatf("watchdog: the run passed %0d cycles", max_cycles));
+      finish_run();
+    end
+    if (model.outstanding() == 0 && responses.size() == 0)
+      last_progress = cycle;
+    if (cycle - last_progress > hang_limit) begin
+      fail($sformatf("watchdog: no output for %0d cycles with %0d requests in flight", hang_limit,
+                     model.outstanding()));
+      finish_run();
+    end
+  endfunction
+
+  // Pulse the output credits that are due
+  function automatic void drive_output_credits();
+    logic pulse[4];
+    for (int ch = 0; ch < 4; ch++)
+      pulse[ch] = 1'b0;
+    for (int ch = 0; ch < 4; ch++) begin
+      if (late_credit_release && late_credits[ch] > 0) begin
+        pulse[ch] = 1'b1;
+        late_credits[ch]--;
+        if (out_used[ch] == 0)
+          expected_credit_errors++;
+        else
+          out_used[ch]--;
+      end
+    end
+    for (int k = 0; k < credit_due.size(); k++) begin
+      int ch;
+      ch = credit_due[k].channel;
+      if (!pulse[ch] && !credit_hold[ch] && credit_due[k].due <= cycle) begin
+        pulse[ch] = 1'b1;
+        out_used[ch]--;
+        credits_pending[ch]--;
+        credit_due.delete(k);
+        k--;
+      end
+    end
+    ms_req_out_credit = pulse[CH_ROUTED];
+    ms_snp_out_credit = pulse[CH_SNOOP];
+    ms_cmp_out_credit = pulse[CH_COMPLETION];
+    ms_mem_out_credit = pulse[CH_MEMORY];
+  endfunction
+
+  // Wait for core cycles
+  task automatic wait_cycles(int n);
+    repeat (n) @(cycle_done);
+  endtask
+
+  function automatic bit system_idle();
+    if (model.outstanding() != 0 || responses.size() != 0 || send_q.size() != 0 || model.active_evictions != 0 ||
+        model.writes.size() != 0)
+      return 0;
+    if (completions_in_mesh.size() != 0 || snoop_wait.size() != 0 || credit_due.size() != 0 || cl_q.size() != 0 ||
+        routed_expect.size() != 0)
+      return 0;
+    return 1;
+  endfunction
+
+  // Wait until every request has completed
+  task automatic wait_idle(int limit = 60000);
+    int waited;
+    waited = 0;
+    while (!system_idle() && !finished) begin
+      @(cycle_done);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("traffic did not drain within %0d cycles (%0d requests in flight)", limit,
+                       model.outstanding()));
+        finish_run();
+      end
+    end
+    wait_cycles(4);
+  endtask
+
+  // One ring cycle of the ring master
+  always @(negedge ring_clk) begin
+    if (!finished && model != null) begin
+      ring_step();
+      -> ring_cycle_done;
+    end
+  end
+
+  function automatic void ring_step();
+    bit out_frame;
+    byte unsigned out_data;
+    ring_byte_t b;
+    ring_cycle++;
+    out_frame = cfg_out_frame;
+    out_data = cfg_out_data;
+
+    // Keep the ring quiet in reset
+    if (ring_reset_active) begin
+      if (ring_cycle > ring_reset_cycle + 1 && out_frame === 1'b1)
+        fail("cfg_out_frame is high while the ring node is in reset");
+      ring_tx.delete();
+      ring_expect_valid = 0;
+      ring_taken_left = 0;
+      cfg_in_frame = 1'b0;
+      cfg_in_data = 8'd0;
+      return;
+    end
+
+    // Check the byte leaving the node
+    if (ring_reply_count > 0 && ring_reply_count < 6) begin
+      if (out_frame !== 1'b0)
+        fail("a ring reply is cut short by another frame header");
+      if (ring_expect_valid && (ring_expect_frame || ring_expect_data != 0))
+        fail("a ring reply overlaps a byte passing through the node");
+      ring_reply[ring_reply_count] = out_data;
+      ring_reply_count++;
+      if (ring_reply_count == 6)
+        ring_reply_done = 1;
+    end else if (out_frame === 1'b1 && ring_reply_wait && !ring_reply_done && out_data[6] && out_data[4:0] == 5'(slice)
+                 && (!ring_expect_valid || (!ring_expect_frame && ring_expect_data == 0))) begin
+      ring_reply[0] = out_data;
+      ring_reply_count = 1;
+    end else begin
+      bit expected_frame;
+      byte unsigned expected_data;
+      expected_frame = ring_expect_valid ? ring_expect_frame : 1'b0;
+      expected_data = ring_expect_valid ? ring_expect_data : 8'd0;
+      if (out_frame !== expected_frame || out_data !== expected_data)
+        fail($sformatf("ring node sends frame %0b data 0x%02h, expected frame %0b data 0x%02h", out_frame, out_data,
+                       expected_frame, expected_data));
+      else if (expected_frame)
+        ring_passed++;
+    end
+
+    // Drive the next byte
+    if (ring_tx.size() > 0)
+      b = ring_tx.pop_front();
+    else begin
+      b.frame = 0;
+      b.data = 0;
+      b.drop = 0;
+    end
+    cfg_in_frame = b.frame;
+    cfg_in_data = b.data;
+
+    // Expect the byte one ring cycle later unless the node takes its frame
+    ring_expect_valid = 1;
+    if (b.frame) begin
+      bit taken;
+      taken = b.drop || (b.data[6] == 1'b0 && b.data[4:0] == 5'(slice));
+      ring_taken_left = taken ? 5 : 0;
+      ring_expect_frame = !taken;
+      ring_expect_data = taken ? 8'd0 : b.data;
+    end else if (ring_taken_left > 0) begin
+      ring_taken_left--;
+      ring_expect_frame = 0;
+      ring_expect_data = 0;
+    end else begin
+      ring_expect_frame = 0;
+      ring_expect_data = b.data;
+    end
+  endfunction
+
+  function automatic void push_frame(byte unsigned header, byte unsigned address, int data, bit drop = 0);
+    ring_byte_t b;
+    b.frame = 1;
+    b.data = header;
+    b.drop = drop;
+    ring_tx.push_back(b);
+    b.frame = 0;
+    b.data = address;
+    ring_tx.push_back(b);
+    for (int k = 0; k < 4; k++) begin
+      b.data = data[8 * k +: 8];
+      ring_tx.push_back(b);
+    end
+  endfunction
+
+  // Perform one register access on the ring
+  task automatic ring_access(bit write, int address, int wdata, output int rdata, output bit err);
+    int waited;
+    while (ring_busy)
+      @(ring_cycle_done);
+    ring_busy = 1;
+    ring_aborted = 0;
+    ring_reply_done = 0;
+    ring_reply_count = 0;
+    ring_reply_wait = 1;
+    push_frame({2'b00, write, 5'(slice)}, 8'(address), wdata);
+    waited = 0;
+    while (!ring_reply_done && !ring_aborted && !finished) begin
+      @(ring_cycle_done);
+      waited++;
+      if (waited > 300) begin
+        fail($sformatf("ring access to 0x%02h got no reply", address));
+        break;
+      end
+    end
+    ring_reply_wait = 0;
+    rdata = 0;
+    err = 1;
+    if (ring_reply_done) begin
+      if (ring_reply[0][4:0] != 5'(slice) || ring_reply[0][5] != write || ring_reply[0][6] != 1'b1)
+        fail($sformatf("ring reply header 0x%02h does not match the access (write %0b) of 0x%02h", ring_reply[0],
+                       write, address));
+      if (ring_reply[1] != 8'(address))
+        fail($sformatf("ring reply carries address 0x%02h, expected 0x%02h", ring_reply[1], address));
+      rdata = {ring_reply[5], ring_reply[4], ring_reply[3], ring_reply[2]};
+      err = ring_reply[0][7];
+    end
+    @(ring_cycle_done);
+    ring_busy = 0;
+  endtask
+
+  // Read a register and compare it
+  task automatic expect_read(int address, int expected, int mask = 32'hFFFFFFFF);
+    int value;
+    bit err;
+    ring_access(0, address, 0, value, err);
+    if (err)
+      fail($sformatf("read of register 0x%02h returned the error flag", address));
+    else if ((value & mask) != (expected & mask))
+      fail($sformatf("register 0x%02h reads 0x%08h, expected 0x%08h (mask 0x%08h)", address, value, expected, mask));
+  endtask
+
+  // Write a register and compare the reply
+  task automatic expect_write(int address, int data, bit expect_error, int expected_after,
+                              int mask = 32'hFFFFFFFF);
+    int value;
+    bit err;
+    ring_access(1, address, data, value, err);
+    if (err != expect_error)
+      fail($sformatf("write of 0x%08h to register 0x%02h replies with error flag %0b, expected %0b", data, address,
+                     err, expect_error));
+    else if ((value & mask) != (expected_after & mask))
+      fail($sformatf("write of 0x%08h to register 0x%02h leaves 0x%08h, expected 0x%08h", data, address, value,
+                     expected_after));
+  endtask
+
+  task automatic read_register(int address, output int value);
+    bit err;
+    ring_access(0, address, 0, value, err);
+    if (err)
+      fail($sformatf("read of register 0x%02h returned the error flag", address));
+  endtask
+
+  // Send a frame that the node must pass on
+  task automatic ring_pass(byte unsigned header, byte unsigned address, int data);
+    int passed_before;
+    while (ring_busy)
+      @(ring_cycle_done);
+    ring_busy = 1;
+    passed_before = ring_passed;
+    push_frame(header, address, data);
+    repeat (9) @(ring_cycle_done);
+    if (ring_passed != passed_before + 1)
+      fail($sformatf("ring frame with header 0x%02h was not passed on", header));
+    ring_busy = 0;
+  endtask
+
+  // Line of this slice by bank, set and ordinal
+  function automatic int home(int bank, int set, int ordinal);
+    return model.index(home_line(slice, bank, set, ordinal));
+  endfunction
+
+  // Send one request and wait for everything to settle
+  task automatic run_request(int c, int op, int li, bit force_request = 0);
+    if (!request_line(c, op, li, force_request))
+      fail($sformatf("bench could not request the %s of cluster %0d to line 0x%010h", op_name(op), c,
+                     model.line_address[li]));
+    wait_idle();
+  endtask
+
+  // Assert the core reset in the middle of a cycle
+  task automatic core_reset_assert();
+    @(cycle_done);
+    #(period_ns / 4.0);
+    rst_n = 1'b0;
+    core_reset_active = 1'b1;
+    core_reset_cycle = cycle;
+    req_credits = 0;
+    rsp_credits = 0;
+  endtask
+
+  // Release the core reset in the middle of a cycle
+  task automatic core_reset_release();
+    @(cycle_done);
+    #(period_ns / 4.0);
+    req_credit_cycles.delete();
+    rsp_credit_cycles.delete();
+    rst_n = 1'b1;
+    core_reset_active = 1'b0;
+    core_release_cycle = cycle;
+  endtask
+
+  // Bring both domains out of reset
+  task automatic power_up();
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    core_reset_active = 1'b1;
+    core_reset_cycle = 4;
+    ring_reset_active = 1'b1;
+    ring_reset_cycle = 3;
+    repeat (3) @(ring_cycle_done);
+    ring_rst_n = 1'b1;
+    repeat (2) @(ring_cycle_done);
+    ring_reset_active = 1'b0;
+    core_reset_release();
+  endtask
+
+  // Check the input credits after a core reset
+  task automatic check_reset_credits();
+    while (cycle < core_release_cycle + SWEEP_CYCLES + 64)
+      @(cycle_done);
+    if (rsp_credit_cycles.size() < IN_CREDITS)
+      fail($sformatf("only %0d response credits came back after the core reset", rsp_credit_cycles.size()));
+    else begin
+      if (rsp_credit_cycles[0] > core_release_cycle + 8)
+        fail($sformatf("the first response credit came %0d cycles after the core reset ended",
+                       rsp_credit_cycles[0] - core_release_cycle));
+      if (rsp_credit_cycles[IN_CREDITS - 1] - rsp_credit_cycles[0] != IN_CREDITS - 1)
+        fail("the response credits after the core reset did not come one a cycle");
+    end
+    if (req_credit_cycles.size() < IN_CREDITS)
+      fail($sformatf("only %0d request credits came back after the core reset", req_credit_cycles.size()));
+    else begin
+      if (req_credit_cycles[0] < core_release_cycle + SWEEP_CYCLES)
+        fail($sformatf("a request credit came %0d cycles after the core reset, before the directory sweep ended",
+                       req_credit_cycles[0] - core_release_cycle));
+      if (req_credit_cycles[0] > core_release_cycle + SWEEP_CYCLES + 24)
+        fail($sformatf("the first request credit came only %0d cycles after the core reset",
+                       req_credit_cycles[0] - core_release_cycle));
+      if (req_credit_cycles[IN_CREDITS - 1] - req_credit_cycles[0] != IN_CREDITS - 1)
+        fail("the request credits after the sweep did not come one a cycle");
+    end
+    $display("[bench] credits after reset: response from cycle +%0d, request from cycle +%0d",
+             rsp_credit_cycles.size() > 0 ? rsp_credit_cycles[0] - core_release_cycle : -1,
+             req_credit_cycles.size() > 0 ? req_credit_cycles[0] - core_release_cycle : -1);
+  endtask
+
+  // Bring the slice up and check its identity
+  task automatic startup();
+    int value;
+    bit err;
+    power_up();
+    ring_access(0, REG_STATUS, 0, value, err);
+    if (err)
+      fail("STATUS read during the sweep returned the error flag");
+    else if (value[0] || value[2:1] != 2'(expected_epoch))
+      fail($sformatf("STATUS during the sweep reads 0x%08h, expected sweep not done and epoch %0d", value,
+                     expected_epoch));
+    check_reset_credits();
+    read_register(REG_ID, value);
+    if (value[7:0] != 8'hC4 || value[11:8] != 4'd0 || value[31:20] != 12'd0)
+      fail($sformatf("ID reads 0x%08h, expected 0xC4 with revision 0 (A0)", value));
+    tracker_depth = int'(value[19:12]);
+    if (tracker_depth < 32 || tracker_depth > 64)
+      fail($sformatf("ID gives a tracker depth of %0d, outside 32 to 64", tracker_depth));
+    model.depth = tracker_depth;
+    expect_read(REG_STATUS, 1 | (expected_epoch << 1));
+    expect_read(REG_WAY_MASK, 32'h000000F0);
+    $display("[bench] slice %0d up, tracker depth %0d, epoch %0d", slice, tracker_depth, expected_epoch);
+  endtask
+
+  // Compare every counter with the bench's count
+  task automatic check_counters(int corrected, int uncorrectable, int dropped, int credit_errors, int bad,
+                                int status);
+    expect_read(REG_ECC_CORRECTED, corrected);
+    expect_read(REG_ECC_UNCORRECTABLE, uncorrectable);
+    expect_read(REG_DROPPED_RESPONSES, dropped);
+    expect_read(REG_CREDIT_ERRORS, credit_errors);
+    expect_read(REG_BAD_REQUESTS, bad);
+    expect_read(REG_LOOKUPS, int'(model.lookups - lookups_base));
+    expect_read(REG_ERR_STATUS, status);
+  endtask
+
+  // Finish a run with the end-of-run checks
+  task automatic finish_checks();
+    wait_idle();
+    model.drain_check();
+    drain_model_errors();
+    for (int c = 0; c < CLUSTERS; c++) begin
+      if (outstanding[c] != 0)
+        fail($sformatf("cluster %0d still has %0d requests outstanding", c, outstanding[c]));
+    end
+    if (routed_expect.size() != 0)
+      fail($sformatf("%0d requests taken at the cluster port never left on the routed channel",
+                     routed_expect.size()));
+    if (req_credits != IN_CREDITS || rsp_credits != IN_CREDITS)
+      fail($sformatf("the mesh stop holds %0d request and %0d response credits when idle, expected %0d each",
+                     req_credits, rsp_credits, IN_CREDITS));
+    $display("FIGURE cycles %0d", cycle);
+  endtask
+
+  // Make a set of lines with given holders
+  task automatic share_line(int li, int first, int count);
+    for (int k = 0; k < count; k++)
+      void'(request_line((first + k) % CLUSTERS, OP_READ_SHARED, li));
+    wait_idle();
+  endtask
+
+  task automatic own_line(int c, int li);
+    int saved;
+    saved = write_percent;
+    write_percent = 100;
+    void'(request_line(c, OP_READ_UNIQUE, li));
+    wait_idle();
+    write_percent = saved;
+  endtask
+
+  // Find a line that is being back-invalidated
+  function automatic int evicting_line();
+    for (int li = 0; li < model.line_count; li++) begin
+      if (model.evicting[li])
+        return li;
+    end
+    return -1;
+  endfunction
+
+  // Sustained workload
+  task automatic test_workload();
+    int window;
+    longint start_cycle;
+    longint lookups_start;
+    longint flits_start[6];
+    longint count_start[3];
+    longint evictions_start;
+    int previous;
+    int previous_valid;
+    int now_holdings;
+    real figure;
+    int lookups_register[2];
+    longint register_cycle[2];
+    string names[6];
+    names = '{"routed_request_out", "snoop_out", "completion_out", "memory_out", "request_in", "response_in"};
+
+    // Spread 2048 lines over every set of both banks
+    for (int b = 0; b < 2; b++)
+      for (int s = 0; s < 256; s++)
+        for (int o = 0; o < 4; o++)
+          gen_pool.push_back(home(b, s, o));
+    gen_max_outstanding = 8;
+    gen_read_shared = 55;
+    gen_read_unique = 15;
+    cl_gen_rate = 20;
+    gen_active = 1;
+    $display("[bench] workload: %0d lines, warming up", gen_pool.size());
+
+    // Warm up until the footprint is installed and the directory settles
+    previous = 0;
+    previous_valid = 0;
+    start_cycle = cycle;
+    forever begin
+      int installed;
+      int valid;
+      wait_cycles(2000);
+      installed = 0;
+      valid = 0;
+      foreach (gen_pool[k]) begin
+        installed += model.ever_valid[gen_pool[k]];
+        valid += model.state[gen_pool[k]] != DIR_INVALID;
+      end
+      now_holdings = holdings();
+      $display("[bench] warm-up cycle %0d: %0d of %0d lines installed, %0d valid, %0d held by clusters, %0d completions",
+               cycle - start_cycle, installed, gen_pool.size(), valid, now_holdings, model.lookups);
+      if (installed == gen_pool.size() && cycle - start_cycle >= 10000 &&
+          (now_holdings - previous) * 50 < now_holdings && (previous - now_holdings) * 50 < now_holdings &&
+          (valid - previous_valid) * 50 < valid && (previous_valid - valid) * 50 < valid)
+        break;
+      if (cycle - start_cycle > 60000) begin
+        fail("workload: the directory did not reach a steady state within 60000 cycles");
+        break;
+      end
+      previous = now_holdings;
+      previous_valid = valid;
+    end
+
+    // Measure over a window after warm-up
+    window = 8000;
+    start_cycle = cycle;
+    lookups_start = model.lookups;
+    evictions_start = model.evictions_seen;
+    for (int k = 0; k < 6; k++)
+      flits_start[k] = channel_flits[k];
+    for (int k = 0; k < 3; k++)
+      count_start[k] = gen_count[k];
+    fork
+      wait_cycles(window);
+      begin
+        read_register(REG_LOOKUPS, lookups_register[0]);
+        register_cycle[0] = cycle;
+        while (cycle < start_cycle + window - 200)
+          wait_cycles(1);
+        read_register(REG_LOOKUPS, lookups_register[1]);
+        register_cycle[1] = cycle;
+      end
+    join
+    figure = real'(model.lookups - lookups_start) / real'(window);
+    $display("FIGURE lookups_per_cycle %0.3f", figure);
+    for (int k = 0; k < 6; k++)
+      $display("occupancy %s %0.3f flits per cycle", names[k], real'(channel_flits[k] - flits_start[k]) / real'(window));
+    begin
+      longint total;
+      total = (gen_count[0] - count_start[0]) + (gen_count[1] - count_start[1]) + (gen_count[2] - count_start[2]);
+      $display("[bench] window mix: read-shared %0.1f%%, read-unique %0.1f%%, evict %0.1f%% of %0d requests",
+               100.0 * real'(gen_count[0] - count_start[0]) / real'(total),
+               100.0 * real'(gen_count[1] - count_start[1]) / real'(total),
+               100.0 * real'(gen_count[2] - count_start[2]) / real'(total), total);
+      $display("[bench] window: %0d completions, %0d victims, %0d lines held at the end", model.lookups - lookups_start,
+               model.evictions_seen - evictions_start, holdings());
+    end
+    $display("[bench] the LOOKUPS register gives %0.3f lookups per cycle between two reads in the window",
+             real'(lookups_register[1] - lookups_register[0]) / real'(register_cycle[1] - register_cycle[0]));
+    if (figure < 0.85)
+      fail($sformatf("workload throughput %0.3f lookups per cycle is below 0.85", figure));
+
+    // Drain and compare the counters
+    gen_active = 0;
+    cl_gen_rate = 0;
+    wait_idle();
+    check_counters(0, 0, 0, 0, 0, 0);
+    finish_checks();
+  endtask
+
+  // Same-line conflicts and deferred order
+  task automatic test_conflict();
+    int lines[$];
+    int li;
+
+    // Several clusters on one line in one burst
+    $display("[bench] conflict: bursts on one line");
+    for (int k = 0; k < 3; k++)
+      lines.push_back(home(k % 2, 10 + k, 0));
+    for (int round = 0; round < 24; round++) begin
+      int order[$];
+      for (int c = 0; c < CLUSTERS; c++)
+        order.push_back(c);
+      order.shuffle();
+      foreach (order[k]) begin
+        int c;
+        int pick;
+        c = order[k];
+        li = lines[random_below(lines.size())];
+        pick = random_below(100);
+        if (cluster_state[c][li] != CL_INVALID && pick < 35)
+          void'(request_line(c, OP_EVICT, li));
+        else if (cluster_state[c][li] != CL_EXCLUSIVE && pick < 60)
+          void'(request_line(c, OP_READ_UNIQUE, li));
+        else if (cluster_state[c][li] == CL_INVALID)
+          void'(request_line(c, OP_READ_SHARED, li));
+        if (round == 5 && k == 3) begin
+          send_bad_request(3, c, model.line_address[li]);
+          send_bad_request(OP_READ_SHARED, 24, model.line_address[li]);
+          send_bad_request(OP_READ_UNIQUE, 31, model.line_address[li]);
+        end
+      end
+      wait_idle();
+    end
+
+    // Requests that the table settles for repeated holders
+    $display("[bench] conflict: read-shared by a sharer and reads by the owner");
+    li = home(1, 40, 0);
+    share_line(li, 3, 3);
+    run_request(4, OP_READ_SHARED, li, 1);
+    li = home(0, 41, 0);
+    own_line(6, li);
+    run_request(6, OP_READ_SHARED, li, 1);
+    run_request(6, OP_READ_UNIQUE, li, 1);
+    run_request(6, OP_EVICT, li);
+
+    // Victim line requested around the evicting lookup
+    $display("[bench] conflict: victim line and miss of one set in consecutive cycles");
+    for (int variant = 0; variant < 8; variant++) begin
+      int bank;
+      int set;
+      int victims[4];
+      int miss_line;
+      bank = variant % 2;
+      set = 100 + variant;
+      for (int k = 0; k < 4; k++) begin
+        victims[k] = home(bank, set, k);
+        if (k % 2 == 0)
+          own_line(k, victims[k]);
+        else
+          share_line(victims[k], 4 + 2 * k, 2);
+      end
+      miss_line = home(bank, set, 4);
+      case (variant % 4)
+        0: begin
+          void'(request_line(12, OP_READ_SHARED, victims[0]));
+          void'(request_line(13, OP_READ_SHARED, miss_line));
+        end
+        1: begin
+          void'(request_line(13, OP_READ_UNIQUE, miss_line));
+          void'(request_line(12, OP_READ_UNIQUE, victims[0]));
+        end
+        2: begin
+          for (int k = 0; k < 4; k++)
+            void'(request_line(12, OP_READ_UNIQUE, victims[k]));
+          void'(request_line(13, OP_READ_SHARED, miss_line));
+        end
+        default: begin
+          void'(request_line(12, OP_READ_SHARED, victims[1]));
+          void'(request_line(13, OP_READ_SHARED, miss_line));
+          void'(request_line(14, OP_READ_SHARED, victims[2]));
+          void'(request_line(15, OP_READ_UNIQUE, victims[3]));
+        end
+      endcase
+      wait_idle();
+    end
+
+    // Two and three misses to one full set back to back
+    $display("[bench] conflict: misses to one full set accepted back to back");
+    for (int variant = 0; variant < 4; variant++) begin
+      int bank;
+      int set;
+      bank = variant % 2;
+      set = 150 + variant;
+      for (int k = 0; k < 4; k++)
+        share_line(home(bank, set, k), k, 1);
+      for (int k = 0; k < 2 + variant / 2; k++)
+        void'(request_line(8 + k, k % 2 ? OP_READ_UNIQUE : OP_READ_SHARED, home(bank, set, 4 + k)));
+      wait_idle();
+    end
+
+    // Request for a victim while its back-invalidate waits
+    $display("[bench] conflict: request deferred behind a back-invalidate");
+    for (int k = 0; k < 4; k++)
+      own_line(k, home(0, 160, k));
+    hold_eviction_acks = 1;
+    void'(request_line(9, OP_READ_SHARED, home(0, 160, 4)));
+    begin
+      int waited;
+      waited = 0;
+      while (evicting_line() < 0 && waited < 2000) begin
+        wait_cycles(1);
+        waited++;
+      end
+    end
+    li = evicting_line();
+    if (li < 0)
+      fail("a miss to a full set chose no victim");
+    else begin
+      void'(request_line(10, OP_READ_UNIQUE, li));
+      void'(request_line(11, OP_READ_SHARED, li));
+      wait_cycles(300);
+      if (model.head[li] >= 0 && model.requests[model.head[li]].started)
+        fail("a request for a victim started while its back-invalidate was held");
+    end
+    hold_eviction_acks = 0;
+    wait_idle();
+    check_counters(0, 0, 0, 0, bad_sent, 32'h10);
+    finish_checks();
+  endtask
+
+  // Victims under the way-mask shares
+  task automatic test_victims();
+    int masks[3];
+    masks = '{32'hF0, 32'h01, 32'hFE};
+
+    // Fill sets of each share and force victims
+    for (int m = 0; m < 3; m++) begin
+      int cpu_ways;
+      int gpu_ways;
+      expect_write(REG_WAY_MASK, masks[m], 0, masks[m]);
+      model.set_way_mask(8'(masks[m]));
+      gpu_ways = model.capacity(1);
+      cpu_ways = model.capacity(0);
+      $display("[bench] victims: way mask 0x%02h, %0d CPU and %0d GPU ways", masks[m], cpu_ways, gpu_ways);
+      for (int s = 0; s < 6; s++) begin
+        int bank;
+        int set;
+        bank = s % 2;
+        set = 20 + 10 * m + s;
+        for (int k = 0; k < cpu_ways; k++)
+          void'(request_line(k % 16, OP_READ_SHARED, home(bank, set, k)));
+        for (int k = 0; k < gpu_ways; k++)
+          void'(request_line(16 + k % 8, k % 3 == 0 ? OP_READ_UNIQUE : OP_READ_SHARED, home(bank, set, 8 + k)));
+        wait_idle();
+        for (int k = 0; k < 3; k++) begin
+          void'(request_line(5 + k, OP_READ_SHARED, home(bank, set, 20 + k)));
+          void'(request_line(16 + (k + 4) % 8, OP_READ_UNIQUE, home(bank, set, 30 + k)));
+        end
+        wait_idle();
+      end
+    end
+    expect_write(REG_WAY_MASK, 32'hF0, 0, 32'hF0);
+    model.set_way_mask(8'hF0);
+
+    // Hold every eviction entry with slow back-invalidate answers
+    $display("[bench] victims: all eviction entries held while misses with valid victims arrive");
+    for (int s = 0; s < 12; s++) begin
+      for (int k = 0; k < 4; k++)
+        share_line(home(s % 2, 60 + s, k), (s + k) % 16, 2);
+    end
+    hold_eviction_acks = 1;
+    for (int s = 0; s < 12; s++)
+      void'(request_line(2 + s % 10, OP_READ_SHARED, home(s % 2, 60 + s, 4)));
+    wait_cycles(600);
+    if (model.active_evictions != EVICTION_ENTRIES)
+      fail($sformatf("%0d victims are being back-invalidated with answers held, expected all %0d eviction entries",
+                     model.active_evictions, EVICTION_ENTRIES));
+    hold_eviction_acks = 0;
+    wait_idle();
+
+    // Fill the tracker while eviction entries hold deferred lists
+    $display("[bench] victims: tracker full while eviction entries hold deferred lists");
+    for (int s = 0; s < 8; s++) begin
+      for (int k = 0; k < 4; k++)
+        share_line(home(s % 2, 90 + s, k), (s + k + 3) % 16, 1);
+    end
+    hold_eviction_acks = 1;
+    for (int s = 0; s < 8; s++)
+      void'(request_line(s, OP_READ_UNIQUE, home(s % 2, 90 + s, 4)));
+    wait_cycles(300);
+    for (int li = 0; li < model.line_count; li++) begin
+      if (model.evicting[li]) begin
+        for (int c = 16; c < 20; c++)
+          void'(request_line(c, OP_READ_SHARED, li));
+      end
+    end
+    hold_fill = 1;
+    for (int k = 0; k < 80; k++)
+      void'(request_line(k % 24, k % 3 == 0 ? OP_READ_UNIQUE : OP_READ_SHARED, home(k % 2, 200 + k / 2, 5 + k % 2)));
+    wait_cycles(800);
+    hold_fill = 0;
+    wait_cycles(200);
+    hold_eviction_acks = 0;
+    wait_idle();
+    test_handover();
+    test_busy_invalid_way();
+    check_counters(0, 0, 0, 0, 0, 0);
+    finish_checks();
+  endtask
+
+  // Miss into a share whose only invalid way belongs to an evict still in flight
+  task automatic test_busy_invalid_way();
+    longint victims_before;
+    for (int k = 0; k < 4; k++) begin
+      int bank;
+      int set;
+      bank = k % 2;
+      // Sets 200 to 240 hold lines of the earlier cases, so the share would not start empty there
+      set = 244 + k;
+      $display("[bench] victims: miss while an evict that emptied a way of the share is still in flight");
+      for (int w = 0; w < 4; w++)
+        own_line(w, home(bank, set, w));
+
+      // Use up the completion credits so that the evict stays in its entry
+      credit_hold[CH_COMPLETION] = 1;
+      for (int w = 0; w < OUT_CREDITS; w++)
+        void'(request_line(9, OP_READ_SHARED, home(bank, 100 + 4 * k + w, 0)));
+      wait_cycles(100);
+      void'(request_line(0, OP_EVICT, home(bank, set, 0)));
+      wait_cycles(60);
+      victims_before = model.evictions_seen;
+      void'(request_line(5 + k, k < 2 ? OP_READ_SHARED : OP_READ_UNIQUE, home(bank, set, 4)));
+      wait_cycles(80);
+      credit_hold[CH_COMPLETION] = 0;
+      wait_idle();
+      if (model.evictions_seen != victims_before)
+        fail("a miss took a victim while the evict ahead of it had left an invalid way in the share");
+    end
+  endtask
+
+  // New request while an eviction entry hands its list to the last free entries
+  task automatic test_handover();
+    int victim;
+    int busy;
+    int credits_before;
+    $display("[bench] victims: eviction hand-over meeting a new request with two entries free");
+    for (int k = 0; k < 4; k++)
+      share_line(home(1, 230, k), 4 + k, 1);
+    hold_fill = 1;
+    hold_eviction_acks = 1;
+    void'(request_line(9, OP_READ_SHARED, home(1, 230, 4)));
+    victim = -1;
+    for (int t = 0; t < 300 && victim < 0; t++) begin
+      wait_cycles(1);
+      victim = evicting_line();
+    end
+    if (victim < 0) begin
+      fail("the miss to the full set chose no victim");
+      hold_fill = 0;
+      hold_eviction_acks = 0;
+      wait_idle();
+      return;
+    end
+
+    // Occupy all request entries but two with reads waiting for their fills
+    busy = 1;
+    for (int k = 0; busy < tracker_depth - 2; k++) begin
+      if (request_line(k % 24, OP_READ_SHARED, home(k % 2, 2 + k / 2, 0)))
+        busy++;
+    end
+    while (send_q.size() != 0)
+      wait_cycles(1);
+    begin
+      int started;
+      started = 0;
+      for (int t = 0; t < 2000 && started < tracker_depth - 2; t++) begin
+        wait_cycles(1);
+        started = 0;
+        foreach (model.active_ids[k])
+          started += model.requests[model.active_ids[k]].started;
+      end
+      if (started != tracker_depth - 2)
+        fail($sformatf("%0d of %0d reads started before the hand-over case", started, tracker_depth - 2));
+    end
+
+    // Defer a read on the eviction entry, then meet the hand-over with a new request
+    void'(request_line(20, OP_READ_SHARED, victim));
+    wait_cycles(40);
+    credits_before = req_credit_cycles.size();
+    void'(request_line(21, OP_READ_SHARED, home(0, 240, 0)));
+    while (send_q.size() != 0)
+      wait_cycles(1);
+    hold_eviction_acks = 0;
+    wait_cycles(300);
+    if (model.head[victim] < 0 || !model.requests[model.head[victim]].started)
+      fail("the deferred read did not take over a request entry when the eviction entry drained");
+    if (req_credit_cycles.size() != credits_before)
+      fail("a request was taken into the tracker while fewer than two request entries were free");
+    hold_fill = 0;
+    wait_idle();
+  endtask
+
+  // ECC injection through the register ring
+  task automatic test_ecc();
+    int positions[5];
+    int value;
+    int corrected;
+    positions = '{5, 0, 30, 60, 63};
+
+    // Refused mode
+    $display("[bench] ecc: injection register");
+    expect_read(REG_ECC_INJECT, 0);
+    expect_write(REG_ECC_INJECT, 3 | (9 << 2), 1, 0);
+    expect_read(REG_ECC_INJECT, 0);
+
+    // One-bit errors are corrected
+    foreach (positions[k]) begin
+      int li;
+      li = home(k % 2, 30 + k, 0);
+      $display("[bench] ecc: one-bit error at bit %0d", positions[k]);
+      expect_write(REG_ECC_INJECT, 1 | (positions[k] << 2), 0, 1 | (positions[k] << 2));
+      run_request(1, OP_READ_SHARED, li);
+      expect_read(REG_ECC_INJECT, 0);
+      run_request(2, OP_READ_SHARED, li);
+      run_request(3, OP_READ_UNIQUE, li);
+      expect_read(REG_ECC_CORRECTED, 1);
+      expect_read(REG_ERR_STATUS, 32'h2);
+      expect_write(REG_ECC_CORRECTED, 0, 0, 0);
+      expect_write(REG_ERR_STATUS, 32'h2, 0, 0);
+    end
+
+    // Two-bit errors lose the line
+    foreach (positions[k]) begin
+      int li;
+      int other;
+      li = home(k % 2, 50 + k, 0);
+      other = home(k % 2, 50 + k, 1);
+      $display("[bench] ecc: two-bit error at bits %0d and %0d", positions[k], (positions[k] + 1) % 64);
+      expect_write(REG_ECC_INJECT, 2 | (positions[k] << 2), 0, 2 | (positions[k] << 2));
+      run_request(4, OP_READ_SHARED, li);
+      run_request(5, OP_READ_SHARED, other);
+      expect_read(REG_ECC_UNCORRECTABLE, 1);
+      expect_read(REG_ERR_STATUS, 32'h1);
+      model.lose_line(model.line_address[li]);
+      invalidate_copy(4, li);
+      run_request(6, OP_READ_UNIQUE, li);
+      run_request(7, OP_READ_SHARED, other);
+      expect_write(REG_ECC_UNCORRECTABLE, 32'h1234, 0, 0);
+      expect_write(REG_ERR_STATUS, 32'h1, 0, 0);
+    end
+
+    // Injected update read in consecutive read slots of its bank
+    corrected = 0;
+    for (int k = 0; k < 4; k++) begin
+      int bank;
+      int set;
+      bank = k % 2;
+      set = 70 + k;
+      $display("[bench] ecc: injected update followed by reads of the same set in consecutive slots");
+      if (k >= 2) begin
+        share_line(home(bank, set, 0), 9, 1);
+        share_line(home(bank, set, 1), 10, 1);
+      end
+      expect_write(REG_ECC_INJECT, 1 | ((17 + 11 * k) << 2), 0, 1 | ((17 + 11 * k) << 2));
+      void'(request_line(6, OP_READ_SHARED, home(bank, set, 0)));
+      void'(request_line(7, OP_READ_SHARED, home(bank, set, 1)));
+      void'(request_line(8, OP_READ_SHARED, home(bank, set, 2)));
+      wait_idle();
+      void'(request_line(11, OP_READ_UNIQUE, home(bank, set, 0)));
+      void'(request_line(12, OP_READ_UNIQUE, home(bank, set, 1)));
+      void'(request_line(13, OP_READ_UNIQUE, home(bank, set, 2)));
+      wait_idle();
+      read_register(REG_ECC_CORRECTED, value);
+      if (value > 1)
+        fail($sformatf("one injected error was corrected %0d times", value));
+      corrected += value;
+      expect_read(REG_ECC_UNCORRECTABLE, 0);
+      expect_write(REG_ECC_CORRECTED, 0, 0, 0);
+      expect_write(REG_ERR_STATUS, 32'h1F, 0, 0);
+    end
+    $display("[bench] ecc: %0d of 4 consecutive-slot injections were corrected from the macro", corrected);
+
+    // Errors in two consecutive writes of one set while two reads use consecutive slots
+    for (int k = 0; k < 2; k++) begin
+      int bank;
+      int set;
+      int first;
+      int second;
+      bank = k;
+      set = 90 + k;
+      first = home(bank, set, 0);
+      second = home(bank, set, 1);
+      $display("[bench] ecc: errors in two consecutive writes of one set");
+      share_line(second, 9, 1);
+      expect_write(REG_ECC_INJECT, 1 | (3 << 2), 0, 1 | (3 << 2));
+      run_request(14, OP_READ_SHARED, first);
+      expect_write(REG_ECC_INJECT, 1 | (44 << 2), 0, 1 | (44 << 2));
+      void'(request_line(10, OP_READ_SHARED, first));
+      void'(request_line(11, OP_READ_SHARED, second));
+      wait_idle();
+      void'(request_line(12, OP_READ_SHARED, home(bank, set, 2)));
+      wait_idle();
+      void'(request_line(15, OP_READ_UNIQUE, first));
+      void'(request_line(16, OP_READ_UNIQUE, second));
+      wait_idle();
+      read_register(REG_ECC_CORRECTED, value);
+      if (value < 1 || value > 2)
+        fail($sformatf("two injected one-bit errors gave %0d corrections", value));
+      expect_read(REG_ECC_UNCORRECTABLE, 0);
+      expect_read(REG_ECC_INJECT, 0);
+      expect_write(REG_ECC_CORRECTED, 0, 0, 0);
+      expect_write(REG_ERR_STATUS, 32'h1F, 0, 0);
+    end
+    check_counters(0, 0, 0, 0, 0, 0);
+    finish_checks();
+  endtask
+
+  // Output back-pressure
+  task automatic test_credits();
+    int hot;
+
+    // Withhold each output channel in turn under traffic
+    for (int b = 0; b < 2; b++)
+      for (int s = 0; s < 8; s++)
+        for (int o = 0; o < 6; o++)
+          gen_pool.push_back(home(b, s, o));
+    gen_max_outstanding = 4;
+    gen_active = 1;
+    cl_gen_rate = 40;
+    for (int ch = 0; ch <= 4; ch++) begin
+      if (ch == 4)
+        $display("[bench] credits: withholding every output channel");
+      else
+        $display("[bench] credits: withholding output channel %0d", ch);
+      wait_cycles(200);
+      for (int k = 0; k < 4; k++)
+        credit_hold[k] = (ch == 4) || (k == ch);
+      wait_cycles(400);
+      for (int k = 0; k < 4; k++)
+        credit_hold[k] = 0;
+    end
+    gen_active = 0;
+    cl_gen_rate = 0;
+    wait_idle();
+
+    // Read-unique to a line shared by all clusters with snoop credits withheld
+    $display("[bench] credits: read-unique to a line shared by 24 clusters, snoop credits withheld");
+    hot = home(1, 90, 0);
+    share_line(hot, 0, CLUSTERS);
+    for (int k = 1; k < 5; k++)
+      share_line(home(k % 2, 91 + k, 0), 2 * k, 6);
+    credit_hold[CH_SNOOP] = 1;
+    void'(request_line(0, OP_READ_UNIQUE, hot));
+    for (int k = 1; k < 5; k++)
+      void'(request_line(20 + k % 4, OP_READ_UNIQUE, home(k % 2, 91 + k, 0)));
+    wait_cycles(400);
+    credit_hold[CH_SNOOP] = 0;
+    wait_cycles(50);
+    credit_hold[CH_SNOOP] = 1;
+    wait_cycles(100);
+    credit_hold[CH_SNOOP] = 0;
+    wait_idle();
+    check_counters(0, 0, 0, 0, 0, 0);
+    finish_checks();
+  endtask
+
+  // Selector routing and back-pressure
+  task automatic test_selector();
+    longint extremes[$];
+
+    // Route addresses including the extremes
+    $display("[bench] selector: routing");
+    extremes = '{0, 64'hFFF_FFFF_FFFF, 64'h3F, 64'hFFF_FFFF_FFC0, 64'h800_0000_0000, 64'h7FF_FFFF_FFFF};
+    for (int r = 0; r < 48; r++)
+      extremes.push_back(longint'(r) << 6);
+    for (int r = 0; r < 24; r++)
+      extremes.push_back(((64'h3F_FFFF_FFFF - longint'(r)) << 6) | longint'(r));
+    foreach (extremes[k])
+      cl_q.push_back(request_flit(k % 3, k % 2, (k / 2) % 2, k % 24, k % 256, 31 - k % 32, extremes[k]));
+    for (int k = 0; k < 400; k++)
+      generate_cluster_port();
+    wait_idle();
+    wait_cycles(20);
+
+    // Stream with the routed channel withheld
+    $display("[bench] selector: back-pressure");
+    for (int round = 0; round < 6; round++) begin
+      longint accepted;
+      for (int k = 0; k < 40; k++)
+        generate_cluster_port();
+      wait_cycles(10);
+      credit_hold[CH_ROUTED] = 1;
+      wait_cycles(60);
+      accepted = cl_accepted;
+      wait_cycles(40);
+      if (cl_accepted != accepted)
+        fail("the cluster port keeps taking requests while the routed channel has no credit");
+      if (cl_req_ready === 1'b1)
+        fail("cl_req_ready stays high while the routed channel has no credit");
+      credit_hold[CH_ROUTED] = 0;
+      wait_idle();
+    end
+
+    // Stream with prompt credits
+    for (int k = 0; k < 300; k++)
+      generate_cluster_port();
+    wait_idle();
+    $display("[bench] selector: %0d requests routed", routed_seen);
+    finish_checks();
+  endtask
+
+  // Latency of single lookups without contention
+  task automatic test_latency();
+    int worst;
+    string parity_name[2];
+    parity_name = '{"even", "odd"};
+    worst = 0;
+    for (int parity = 0; parity < 2; parity++) begin
+      for (int bank = 0; bank < 2; bank++) begin
+        int set;
+        int li;
+        set = 120 + 2 * parity + bank;
+        $display("[bench] latency: bank %0d, request in an %s cycle", bank, parity_name[parity]);
+        li = home(bank, set, 0);
+        measure_latency(1, OP_READ_SHARED, li, "miss", worst, parity);
+        measure_latency(2, OP_READ_SHARED, li, "shared hit", worst, parity);
+        measure_latency(3, OP_READ_UNIQUE, li, "read-unique with snoop-invalidate", worst, parity);
+        measure_latency(4, OP_READ_SHARED, li, "snoop-share", worst, parity);
+        measure_latency(4, OP_EVICT, li, "evict", worst, parity);
+        measure_latency(3, OP_READ_SHARED, li, "owner read", worst, parity, 1);
+        for (int k = 1; k < 4; k++)
+          share_line(home(bank, set, k), 5 + k, 1);
+        measure_latency(9, OP_READ_SHARED, home(bank, set, 4), "miss with victim", worst, parity);
+      end
+    end
+    $display("[bench] latency: worst %0d cycles", worst);
+    finish_checks();
+  endtask
+
+  task automatic measure_latency(int c, int op, int li, string what, inout int worst, input int parity,
+                                 input bit force_request = 0);
+    int id;
+    int latency;
+    wait_idle();
+    if ((cycle % 2) != parity)
+      wait_cycles(1);
+    id = model.request_count;
+    if (!request_line(c, op, li, force_request))
+      fail($sformatf("bench could not request the %s case", what));
+    wait_idle();
+    latency = int'(model.requests[id].start_cycle - model.requests[id].arrival);
+    $display("[bench] latency: %s %0d cycles", what, latency);
+    if (latency > 8 || latency < 7)
+      fail($sformatf("latency of the %s case is %0d cycles, expected 7 or 8", what, latency));
+    if (latency > worst)
+      worst = latency;
+  endtask
+
+  // Register ring
+  task automatic test_ring();
+    int value;
+    bit err;
+    int bad_addresses[12];
+    bad_addresses = '{32'h2C, 32'h30, 32'h40, 32'h80, 32'hFC, 32'h01, 32'h02, 32'h03, 32'h05, 32'h0E, 32'h29, 32'h23};
+
+    // Registers and their reset values
+    $display("[bench] ring: registers");
+    expect_read(REG_WAY_MASK, 32'hF0);
+    expect_read(REG_ECC_INJECT, 0);
+    expect_write(REG_ECC_INJECT, 1 | (12 << 2), 0, 1 | (12 << 2));
+    expect_read(REG_ECC_INJECT, 1 | (12 << 2));
+    run_request(1, OP_READ_SHARED, home(1, 3, 0));
+    expect_read(REG_ECC_INJECT, 0);
+    run_request(2, OP_READ_SHARED, home(1, 3, 0));
+    expect_read(REG_ECC_CORRECTED, 1);
+    expect_write(REG_ECC_CORRECTED, 0, 0, 0);
+    expect_write(REG_ERR_STATUS, 32'h1F, 0, 0);
+    read_register(REG_ID, value);
+    begin
+      int after;
+      ring_access(1, REG_ID, 32'h12345678, after, err);
+      if (!err && after != value)
+        fail($sformatf("a write to the read-only ID register leaves 0x%08h", after));
+    end
+    expect_read(REG_ID, value);
+    expect_read(REG_STATUS, 1 | (expected_epoch << 1));
+
+    // Traffic with at most four lines a set
+    for (int b = 0; b < 2; b++)
+      for (int s = 0; s < 16; s++)
+        for (int o = 0; o < 4; o++)
+          gen_pool.push_back(home(b, s, o));
+    gen_max_outstanding = 2;
+    gen_active = 1;
+    cl_gen_rate = 10;
+
+    // Refused and accepted way masks with traffic running
+    $display("[bench] ring: way mask writes under traffic");
+    expect_write(REG_WAY_MASK, 32'h00, 1, 32'hF0);
+    expect_write(REG_WAY_MASK, 32'hFF, 1, 32'hF0);
+    expect_read(REG_WAY_MASK, 32'hF0);
+    wait_cycles(400);
+    expect_write(REG_WAY_MASK, 32'h0F, 0, 32'h0F);
+    model.set_way_mask(8'h0F);
+    wait_cycles(400);
+    expect_write(REG_WAY_MASK, 32'hFF, 1, 32'h0F);
+    expect_write(REG_WAY_MASK, 32'h3C, 0, 32'h3C);
+    model.set_way_mask(8'h3C);
+    expect_write(REG_WAY_MASK, 32'h00, 1, 32'h3C);
+    wait_cycles(400);
+    expect_write(REG_WAY_MASK, 32'hF0, 0, 32'hF0);
+    model.set_way_mask(8'hF0);
+
+    // Addresses that name no register
+    $display("[bench] ring: bad addresses");
+    foreach (bad_addresses[k]) begin
+      ring_access(k % 2, bad_addresses[k], 32'h55, value, err);
+      if (!err)
+        fail($sformatf("access to address 0x%02h has no error flag", bad_addresses[k]));
+    end
+    expect_read(REG_WAY_MASK, 32'hF0);
+    expect_read(REG_ECC_INJECT, 0);
+
+    // Frames for other slices and replies pass through
+    $display("[bench] ring: frames passing through");
+    for (int t = 0; t < 32; t++) begin
+      if (t != slice)
+        ring_pass({2'b00, t[0], 5'(t)}, 8'(4 * t), 32'hA5000000 | t);
+    end
+    ring_pass({2'b01, 1'b0, 5'(slice)}, 8'h04, 32'h000000F0);
+    ring_pass({2'b11, 1'b1, 5'(slice)}, 8'h08, 32'h0);
+    ring_pass({2'b10, 1'b0, 5'((slice + 1) % 32)}, 8'h00, 32'hFFFFFFFF);
+
+    // A frame arriving while the node sends its reply is dropped
+    begin
+      while (ring_busy)
+        @(ring_cycle_done);
+      ring_busy = 1;
+      ring_reply_done = 0;
+      ring_reply_count = 0;
+      ring_reply_wait = 1;
+      push_frame({2'b00, 1'b0, 5'(slice)}, 8'(REG_WAY_MASK), 0);
+      while (ring_reply_count == 0)
+        @(ring_cycle_done);
+      push_frame({2'b00, 1'b0, 5'((slice + 3) % 24)}, 8'h10, 32'h11223344, 1);
+      while (!ring_reply_done)
+        @(ring_cycle_done);
+      repeat (10) @(ring_cycle_done);
+      ring_reply_wait = 0;
+      ring_busy = 0;
+    end
+
+    // Dropped responses, credit errors and bad requests
+    $display("[bench] ring: error counters");
+    gen_active = 0;
+    cl_gen_rate = 0;
+    wait_idle();
+    expect_write(REG_LOOKUPS, 0, 0, 0);
+    lookups_base = model.lookups;
+    queue_response(cycle, response_flit(RSP_FILL, 0, 0, 3, 0, expected_epoch), KIND_STALE, 0, 0, 0, 0, 0, -1);
+    queue_response(cycle, response_flit(RSP_CLEAN, 7, 1, 2, 1, expected_epoch), KIND_STALE, 0, 0, 0, 0, 0, -1);
+    wait_cycles(40);
+    if (rsp_credits != IN_CREDITS)
+      fail("the credits of dropped responses did not come back");
+    late_credits[CH_COMPLETION] = 2;
+    late_credits[CH_MEMORY] = 1;
+    late_credit_release = 1;
+    wait_cycles(10);
+    late_credit_release = 0;
+    send_bad_request(3, 1, model.line_address[gen_pool[0]]);
+    send_bad_request(OP_EVICT, 30, model.line_address[gen_pool[1]]);
+    wait_cycles(40);
+
+    // A fill with the wrong generation is dropped while its entry waits
+    hold_fill = 1;
+    void'(request_line(3, OP_READ_UNIQUE, home(0, 200, 0)));
+    while (responses.size() == 0)
+      wait_cycles(1);
+    begin
+      response_t wrong;
+      wrong = responses[0];
+      wrong.flit[14] = ~wrong.flit[14];
+      wrong.kind = KIND_STALE;
+      responses.push_front(wrong);
+    end
+    wait_cycles(50);
+    hold_fill = 0;
+    wait_idle();
+    check_counters(0, 0, 3, expected_credit_errors, bad_sent, 32'h1C);
+    if (expected_credit_errors != 3)
+      fail($sformatf("bench sent %0d surplus credits at a full counter, expected 3", expected_credit_errors));
+    expect_write(REG_DROPPED_RESPONSES, 1, 0, 0);
+    expect_write(REG_CREDIT_ERRORS, 1, 0, 0);
+    expect_write(REG_BAD_REQUESTS, 1, 0, 0);
+    expect_write(REG_ERR_STATUS, 32'h04, 0, 32'h18);
+    expect_write(REG_ERR_STATUS, 32'h18, 0, 0);
+    expect_write(REG_LOOKUPS, 0, 0, 0);
+    lookups_base = model.lookups;
+    if (model.evictions_seen != 0)
+      fail($sformatf("%0d victims were taken in sets that always had a free way in the share", model.evictions_seen));
+    finish_checks();
+  endtask
+
+  // Core reset alone in mid-traffic
+  task automatic test_core_reset();
+    int value;
+    bit err;
+    int late;
+    int case6;
+    response_t fills[$];
+
+    // Run traffic with slow fills and answers
+    for (int b = 0; b < 2; b++)
+      for (int s = 0; s < 32; s++)
+        for (int o = 0; o < 5; o++)
+          gen_pool.push_back(home(b, s, o));
+    gen_max_outstanding = 6;
+    gen_active = 1;
+    cl_gen_rate = 30;
+    fill_delay = 120;
+    snoop_delay = 60;
+    wait_cycles(3000);
+
+    // Hold credits so that the mesh stop owes some when the reset hits
+    for (int ch = 0; ch < 4; ch++)
+      credit_hold[ch] = 1;
+    wait_cycles(6);
+    $display("[bench] core reset: asserting rst_n with %0d requests in flight", model.outstanding());
+    gen_active = 0;
+    core_reset_assert();
+    late = 0;
+    for (int ch = 0; ch < 4; ch++) begin
+      late_credits[ch] = credits_pending[ch];
+      late += late_credits[ch];
+      credits_pending[ch] = 0;
+      out_used[ch] = 0;
+      credit_hold[ch] = 0;
+    end
+    credit_due.delete();
+    foreach (responses[k])
+      stale_pool.push_back(responses[k]);
+    responses.delete();
+    send_q.delete();
+    routed_expect.delete();
+    model.core_reset();
+    lookups_base = model.lookups;
+    clear_clusters();
+    for (int li = 0; li < MAX_LINES; li++)
+      golden[li] = memory_data[li];
+    expected_epoch = (expected_epoch + 1) % 4;
+    $display("[bench] core reset: %0d late responses and %0d late credits held", stale_pool.size(), late);
+
+    // Ring answers with the error flag while the core is in reset
+    cl_gen_rate = 0;
+    cl_q.push_back(request_flit(0, 0, 0, 1, 1, 0, 64'h123_4567_89C0));
+    ring_access(0, REG_STATUS, 0, value, err);
+    if (!err)
+      fail("a ring read during the core reset has no error flag");
+    ring_access(1, REG_WAY_MASK, 32'h3C, value, err);
+    if (!err)
+      fail("a ring write during the core reset has no error flag");
+    ring_pass({2'b00, 1'b0, 5'((slice + 5) % 24)}, 8'h00, 32'h0);
+    wait_cycles(20);
+
+    // Release and use every port as early as it allows
+    for (int b = 0; b < 2; b++)
+      for (int s = 0; s < 4; s++)
+        void'(request_line(b * 4 + s, OP_READ_SHARED, home(b, s, 0)));
+    foreach (stale_pool[k]) begin
+      if (stale_pool[k].kind == KIND_FILL && fills.size() < 24)
+        fills.push_back(stale_pool[k]);
+      else begin
+        stale_pool[k].kind = KIND_STALE;
+        stale_pool[k].ready = 0;
+        responses.push_back(stale_pool[k]);
+      end
+    end
+    stale_pool.delete();
+    core_reset_release();
+    fork
+      begin
+        ring_access(0, REG_WAY_MASK, 0, value, err);
+        if (err || value != 32'hF0)
+          fail($sformatf("first ring read after the core reset gives 0x%08h, error %0b, expected 0xF0", value, err));
+      end
+      begin
+        wait_cycles(40);
+        late_credit_release = 1;
+        wait_cycles(8);
+        late_credit_release = 0;
+      end
+    join
+    check_reset_credits();
+    if (cl_accepted == 0 || routed_seen == 0)
+      fail("the cluster port request held through the reset was not routed");
+
+    // Late fills that match a new allocation by entry and generation
+    fill_delay = 32;
+    snoop_delay = 16;
+    case6 = 0;
+    gen_active = 1;
+    for (int k = 0; k < 3000 && fills.size() > 0; k++) begin
+      wait_cycles(1);
+
+      // Send the late fill long before the new entry's own fill
+      for (int j = 0; j < responses.size(); j++) begin
+        if (responses[j].kind == KIND_FILL && responses[j].ready > cycle + fill_delay / 2) begin
+          for (int f = 0; f < fills.size(); f++) begin
+            if (fills[f].flit[14:8] == responses[j].flit[14:8]) begin
+              response_t stale;
+              stale = fills[f];
+              stale.kind = KIND_STALE;
+              stale.ready = 0;
+              fills.delete(f);
+              responses.push_front(stale);
+              j++;
+              case6++;
+              break;
+            end
+          end
+        end
+      end
+    end
+    foreach (fills[f]) begin
+      fills[f].kind = KIND_STALE;
+      fills[f].ready = 0;
+      responses.push_back(fills[f]);
+    end
+    if (case6 == 0)
+      fail("no late fill matched a new allocation by entry and generation, so the epoch case did not run");
+    $display("[bench] core reset: %0d late fills matched a new entry and generation", case6);
+    wait_cycles(2000);
+    gen_active = 0;
+    wait_idle();
+    check_counters(0, 0, stale_sent, expected_credit_errors, 0, (stale_sent > 0 ? 32'h4 : 0) |
+                   (expected_credit_errors > 0 ? 32'h8 : 0));
+    if (expected_credit_errors == 0)
+      fail("no late output credit reached a full counter, so the credit case did not run");
+    $display("[bench] core reset: %0d late responses dropped, %0d late credits counted", stale_sent,
+             expected_credit_errors);
+    finish_checks();
+  endtask
+
+  // Ring reset alone in mid-traffic
+  task automatic test_ring_reset();
+    int value;
+    bit err;
+    for (int b = 0; b < 2; b++)
+      for (int s = 0; s < 32; s++)
+        for (int o = 0; o < 5; o++)
+          gen_pool.push_back(home(b, s, o));
+    gen_max_outstanding = 4;
+    gen_active = 1;
+    cl_gen_rate = 20;
+    expect_write(REG_WAY_MASK, 32'h3C, 0, 32'h3C);
+    model.set_way_mask(8'h3C);
+    wait_cycles(1000);
+
+    // Reset the ring node in the middle of an access
+    for (int round = 0; round < 3; round++) begin
+      $display("[bench] ring reset: asserting ring_rst_n during an access");
+      fork
+        ring_access(0, REG_LOOKUPS, 0, value, err);
+        begin
+          repeat (3 + 4 * round) @(ring_cycle_done);
+          #1.7;
+          ring_rst_n = 1'b0;
+          ring_reset_active = 1'b1;
+          ring_reset_cycle = ring_cycle;
+          ring_aborted = 1;
+        end
+      join
+      repeat (20) @(ring_cycle_done);
+      ring_rst_n = 1'b1;
+      @(ring_cycle_done);
+      ring_reset_active = 1'b0;
+      ring_reply_wait = 0;
+      expect_read(REG_WAY_MASK, 32'h3C);
+      wait_cycles(300);
+    end
+    gen_active = 0;
+    cl_gen_rate = 0;
+    wait_idle();
+    check_counters(0, 0, 0, 0, 0, 0);
+    finish_checks();
+  endtask
+
+  // Ordering of completions, snoops and evicts
+  task automatic test_ordering();
+    int li;
+    int owner_ops[4];
+    owner_ops = '{OP_READ_UNIQUE, OP_READ_UNIQUE, OP_READ_SHARED, OP_READ_SHARED};
+    write_percent = 100;
+
+    // A snoop overtakes the completion that granted the line
+    for (int k = 0; k < 8; k++) begin
+      int first;
+      int second;
+      li = home(k % 2, 40 + k, 0);
+      first = 1 + k;
+      second = 12 + k;
+      $display("[bench] ordering: snoop overtaking a delayed completion, case %0d", k);
+      if (k >= 4)
+        share_line(li, 20, 2);
+      cmp_hold_until[first] = cycle + 500;
+      void'(request_line(first, owner_ops[k % 4], li));
+      while (model.outstanding() != 0 || send_q.size() != 0)
+        wait_cycles(1);
+      void'(request_line(second, k % 2 ? OP_READ_SHARED : OP_READ_UNIQUE, li));
+      wait_cycles(100);
+      if (owner_ops[k % 4] == OP_READ_UNIQUE || k % 2 == 0) begin
+        if (model.outstanding() == 0 && cycle < cmp_hold_until[first])
+          fail("the later request completed while the snooped cluster still waited for its own completion");
+      end
+      wait_idle();
+      run_request(second == 12 ? 13 : 12, OP_READ_SHARED, li);
+    end
+
+    // An evict crosses a snoop
+    for (int k = 0; k < 8; k++) begin
+      int holder;
+      holder = 2 + k;
+      li = home(k % 2, 60 + k, 0);
+      write_percent = (k % 2 == 0) ? 100 : 0;
+      $display("[bench] ordering: evict crossing a snoop, %s copy", k % 2 == 0 ? "dirty" : "clean");
+      if (k < 4)
+        own_line(holder, li);
+      else begin
+        share_line(li, holder, 1);
+        share_line(li, 18, 1);
+      end
+      case (k % 4)
+        0, 1: begin
+          void'(request_line(15, OP_READ_UNIQUE, li));
+          void'(request_line(holder, OP_EVICT, li));
+        end
+        default: begin
+          void'(request_line(15, OP_READ_SHARED, li));
+          void'(request_line(holder, OP_EVICT, li));
+        end
+      endcase
+      wait_idle();
+      run_request(16, OP_READ_UNIQUE, li);
+    end
+
+    // An evict crosses a back-invalidate
+    for (int k = 0; k < 4; k++) begin
+      for (int w = 0; w < 4; w++)
+        own_line(w, home(k % 2, 80 + k, w));
+      for (int w = 0; w < 4; w++)
+        void'(request_line(w, OP_EVICT, home(k % 2, 80 + k, w)));
+      void'(request_line(9, OP_READ_SHARED, home(k % 2, 80 + k, 4)));
+      wait_idle();
+    end
+
+    // A back-invalidate overtakes the completion or the data of the victim's read
+    for (int k = 0; k < 4; k++) begin
+      int bank;
+      int set;
+      int line;
+      bit seen;
+      bank = k % 2;
+      set = 180 + k;
+      line = home(bank, set, 0);
+      if (k < 2)
+        $display("[bench] ordering: back-invalidate overtaking the completion of the victim's read");
+      else
+        $display("[bench] ordering: back-invalidate overtaking the fill data of the victim's read");
+      for (int w = 1; w < 4; w++)
+        share_line(home(bank, set, w), 2 + w, 1);
+      if (k < 2)
+        cmp_hold_until[1] = cycle + 700;
+      else
+        data_lag = 400;
+      void'(request_line(1, OP_READ_SHARED, line));
+      while (model.outstanding() != 0 || send_q.size() != 0)
+        wait_cycles(1);
+      data_lag = 0;
+
+      // Keep the other ways busy so that the line is the only victim
+      hold_fill = 1;
+      for (int w = 1; w < 4; w++)
+        void'(request_line(10 + w, OP_READ_UNIQUE, home(bank, set, w)));
+      wait_cycles(60);
+      void'(request_line(14, OP_READ_SHARED, home(bank, set, 4)));
+      seen = 0;
+      for (int t = 0; t < 200 && !seen; t++) begin
+        wait_cycles(1);
+        seen = model.evicting[line];
+      end
+      if (!seen)
+        fail("the read's line was not chosen as the only possible victim");
+      hold_fill = 0;
+      wait_idle();
+    end
+    check_counters(0, 0, 0, 0, 0, 0);
+    finish_checks();
+  endtask
+
+  // Seeded random mix
+  task automatic test_random();
+    int sets;
+    sets = 2 + random_below(6);
+    for (int s = 0; s < sets; s++)
+      for (int o = 0; o < 10; o++)
+        gen_pool.push_back(home(s % 2, 17 * s % 256, o));
+    for (int b = 0; b < 2; b++)
+      for (int s = 0; s < 40; s++)
+        for (int o = 0; o < 3; o++)
+          gen_pool.push_back(home(b, 128 + s, o));
+    gen_max_outstanding = 2 + random_below(6);
+    gen_read_shared = 30 + random_below(40);
+    gen_read_unique = 10 + random_below(30);
+    cl_gen_rate = random_below(50);
+    gen_active = 1;
+    $display("[bench] random: seed %0d, %0d lines, %0d outstanding a cluster, mix %0d/%0d", seed, gen_pool.size(),
+             gen_max_outstanding, gen_read_shared, gen_read_unique);
+    for (int phase = 0; phase < 12; phase++) begin
+      snoop_delay = 1 + random_below(40);
+      fill_delay = 4 + random_below(60);
+      cmp_delay = random_below(30);
+      credit_delay = 1 + random_below(4);
+      for (int ch = 0; ch < 4; ch++)
+        credit_hold[ch] = random_below(100) < 15;
+      hold_fill = random_below(100) < 10;
+      wait_cycles(400 + random_below(400));
+      for (int ch = 0; ch < 4; ch++)
+        credit_hold[ch] = 0;
+      hold_fill = 0;
+    end
+    gen_active = 0;
+    cl_gen_rate = 0;
+    wait_idle();
+    check_counters(0, 0, 0, 0, 0, 0);
+    finish_checks();
+  endtask
+
+  // Run the test named by the plusargs
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("slice=%d", slice));
+    void'($value$plusargs("trace_line=%h", trace_line));
+    trace_set = $test$plusargs("trace_set");
+    if (slice < 0 || slice > 23)
+      slice = 5;
+    slice_id = 5'(slice);
+    prng_state = 32'h9E3779B9 ^ (seed * 32'h01000193);
+    model = new(slice);
+    init_bench();
+    $display("[bench] test %s, seed %0d, slice %0d, clock period %0.3f ns", test_name, seed, slice, period_ns);
+    startup();
+    lookups_base = model.lookups;
+    case (test_name)
+      "workload": test_workload();
+      "conflict": test_conflict();
+      "victims": test_victims();
+      "ecc": test_ecc();
+      "credits": test_credits();
+      "selector": test_selector();
+      "latency": test_latency();
+      "ring": test_ring();
+      "core_reset": test_core_reset();
+      "ring_reset": test_ring_reset();
+      "ordering": test_ordering();
+      "random": test_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
