@@ -229,13 +229,13 @@ Snoop flit (``ms_snp_out_flit``):
      - tracker entry number
    * - 27
      - generation
-     - the entry's generation bit
+     - the entry's generation bit, which toggles each time the entry is allocated, taken over by its deferred list or handed an eviction entry's list
    * - 29:28
      - epoch
      - the reset epoch
    * - 37:30
      - completion count
-     - completions sent to the target cluster before this snoop, modulo 256
+     - completions sent to the target cluster before this snoop, modulo 256 (a completion that leaves in the same cycle is not counted)
    * - 75:38
      - line
      - line address
@@ -434,9 +434,9 @@ Requests that meet
    * - Two lookups for the same bank read slot
      - One goes first and the other waits for the bank's next read slot. Order between different lines is free.
    * - Two entries with flits for one output channel
-     - The egress serves entries round robin, one flit per channel per cycle. Order between entries is free. One entry sends its snoops in increasing cluster number, its memory write before its completion, and its completion last.
+     - The egress serves entries round robin, one flit per channel per cycle. Request entries are numbered 0 to ``TRACKER_DEPTH`` - 1 and eviction entries follow them. On the completion and memory channels, the entry served after entry e is the next one above e, wrapping around, among those with a flit due, so no entry is passed over twice while it waits. The snoop channel sends every snoop of one entry, in increasing cluster number, before it moves on to the next entry in the same order. One entry sends its memory write before its completion, and its completion last.
    * - A response and the retirement of its entry
-     - A response whose entry is not waiting for it, or whose generation or epoch differs from the entry's, is dropped, counted in ``DROPPED_RESPONSES`` and flagged, and its credit is returned.
+     - A response whose entry is not waiting for it, or whose generation or epoch differs from the entry's, is dropped, counted in ``DROPPED_RESPONSES`` and flagged, and its credit is returned. A snoop acknowledgment is accepted while its entry still waits for acknowledgments, whichever cluster sends it. A fill acknowledgment is accepted only after the entry's memory read has left. A second dirty acknowledgment for an entry whose memory write has not left yet waits at the head of the response buffer until it has.
    * - A ring access and a core reset
      - An access while the core is in reset, or one that the core reset interrupts, completes with the error flag in its reply and no register is written.
    * - A way mask write and lookups in flight
@@ -453,7 +453,7 @@ A core reset alone clears the home side, the selector and the configuration regi
 
 A ring reset alone clears the ring node only. The core keeps running, and its registers keep their values. A ring access in progress is lost and no reply is sent for it, but a write that had already reached the core may have taken effect.
 
-Both resets together also clear the reset epoch.
+Both resets together also clear the reset epoch, so the first release after power-up gives epoch 1.
 
 Register ring
 -------------

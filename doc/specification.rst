@@ -79,6 +79,42 @@ The deferred queue has 256 slots of 64 bits in the two ``fakeram7_128x64`` macro
 
 The snoop sequencer sends one snoop flit per target from the entries' target vectors, one per cycle, and each entry counts its acknowledgments. Every snoop carries the number of completions sent to its target cluster so far, modulo 256, and a cluster answers only after it has received that many. The channels are not ordered with each other, so a snoop could otherwise overtake the completion that granted the line. A dirty snoop response makes the home send a posted memory write.
 
+Implementation choices
+----------------------
+
+The following rules settle what the plan leaves open. Those that show at the ports are also in the interface document.
+
+* The victim pointer is one rotating 3-bit pointer per bank. A victim is the first allowed way at or after it, and the pointer then moves past the victim, so the line just installed is not the next victim of its share. It ignores hits, so it only approximates not-recently-used, and it costs 3 flip-flops a bank in place of about 2,000 for a per-set scheme.
+* ECC corrects one macro word per loop. A loop that finds errors in two words corrects the lower one and replays, and the replay finds the other.
+* An evict that misses holds no way. Every other entry that has finished its lookup holds its way until it retires.
+* Each bank's next lookup is picked a cycle ahead into a register, with a registered bypass for the request that the match stage allocated in the previous cycle, so a new request still reads in cycle 3. A replay or a list take-over may wait one more read slot.
+* A request waits at the ingress head in the loop cycle of its own bank and set, while an eviction entry hands over its list or a replayed request is loading, and, when it matches an entry, while a list pop is pending or fewer than two deferred slots are free.
+* A deferred list of n requests uses n+1 slots of the deferred queue.
+* One memory write may be pending per entry.
+
+Size and tracker depth
+----------------------
+
+The plan estimated 330 cells per request entry. The RTL needs about 600, mostly in the tracker's per-entry state and in the round-robin choices of the snoop sequencer and egress, so the block is larger than planned at every depth. The first synthesis at depth 48 gave 67,718 cells with 8,894 um2 of standard cells, and 74,016 cells after placement and repair (run 001 of the run records).
+
+``TRACKER_DEPTH`` is set to the smallest depth that still meets the throughput target, because every depth in the range lands above 50,000 placed cells. The sustained workload (testbench run ``workload``, slice 11) measured:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``TRACKER_DEPTH``
+     - Lookups per cycle
+   * - 48
+     - 0.930
+   * - 40
+     - 0.916
+   * - 36
+     - 0.898
+   * - 32
+     - 0.847
+
+Depth 32 misses the target of 0.85, so the depth is 36. The mean entry lifetime on this workload is about 40 cycles, longer than the plan's 31, because a miss waits 32 cycles for its fill after the 7-cycle lookup and a snoop-share waits 16 cycles for its answer. The response channel is the busiest one, at about 1.02 flits per lookup.
+
 Pipeline and latency
 --------------------
 
@@ -145,15 +181,15 @@ Two banks with one read every other cycle give one lookup per cycle, and each ch
      - L
      - Bound (lookups per cycle)
    * - sustained workload
-     - request in
-     - 1.0
-     - about 31
-     - 1.0
+     - response in
+     - about 1.0
+     - about 40
+     - 0.9 (tracker)
    * - every lookup a miss with no victim
      - request in, memory
      - 1.0
      - about 42
-     - 1.0
+     - 0.86 (tracker)
    * - every lookup a miss that evicts a valid victim with one sharer
      - response in
      - 2.0
@@ -170,7 +206,7 @@ Two banks with one read every other cycle give one lookup per cycle, and each ch
      - about 8
      - 1.0
 
-With 48 entries and the lifetimes above, the tracker allows 1.1 lookups per cycle or more in every row, so the channels bind first. The testbench prints each channel's occupancy beside the throughput.
+With 36 entries the tracker allows 36/L lookups per cycle, which binds first on the sustained workload and on the all-miss mix. The response channel binds first when every miss evicts, and the snoop channel when read-uniques meet widely shared lines. The testbench prints each channel's occupancy beside the throughput.
 
 Floorplan
 ---------

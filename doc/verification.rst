@@ -63,15 +63,15 @@ The runs are listed in ``tb/runs.txt``, one plusargs line each. Each run uses an
    * - ``conflict``
      - Bursts of all 24 clusters on three lines checking per-line order, bad requests (opcode 3, requesters 24 and 31), a read-shared by a sharer and reads by the owner, a victim line requested in the cycle before or after the evicting miss (review R1), two and three misses to one full set accepted back to back (review S1), and requests deferred behind a held back-invalidate.
    * - ``victims``
-     - Misses into full sets under way masks 0xF0, 0x01 and 0xFE with CPU and GPU requesters. All 8 eviction entries held by slow answers while 12 misses need valid victims (review R2, the run checks that exactly 8 are in progress). The tracker filled with held fills while eviction entries hold deferred lists (review S4). A new request meeting an eviction entry's hand-over with two request entries free, which must wait in the ingress buffer (its credit stays out) until a request entry is freed. A miss into a full share while an evict of the same share, whose completion is held back, has already emptied a way: the miss must take that way and no victim.
+     - First, four CPU and four GPU lines in every way of sets 0 and 255 and of each set that differs from them in one set bit, in both banks. A read-unique from another cluster then proves that every line is still held, because it must snoop the sharer, and evicts empty the sets again. Then misses into full sets under way masks 0xF0, 0x01 and 0xFE with CPU and GPU requesters. All 8 eviction entries held by slow answers while 12 misses need valid victims (review R2, the run checks that exactly 8 are in progress). The tracker filled with held fills while eviction entries hold deferred lists (review S4). A new request meeting an eviction entry's hand-over with two request entries free, which must wait in the ingress buffer (its credit stays out) until a request entry is freed. A miss into a full share while an evict of the same share, whose completion is held back, has already emptied a way: the miss must take that way and no victim. In each bank, a miss into a full share whose other three lines are held by read-uniques waiting for their fills, once for each of the four lines, must take the one line not held. A miss into a share filled by misses that wait for their fills must take no victim until the fills return.
    * - ``ecc``
-     - ``ECC_INJECT`` mode 3 refused, one-bit errors at bits 0, 5, 30, 60 and 63 corrected and counted, two-bit errors (including bits 63 and 0) counted with the line lost, an injected update read in consecutive read slots of its bank (review R6), and errors in two consecutive writes of one set. Later read-uniques prove that no update was lost.
+     - ``ECC_INJECT`` mode 3 refused, one-bit errors at bits 0, 5, 30, 60 and 63 corrected and counted, two-bit errors (including bits 63 and 0) counted with the line lost, an injected update read in consecutive read slots of its bank (review R6), and errors in two consecutive writes of one set. In each bank, a one-bit and a two-bit error in the update of each of the eight lines of a full set, found by the next lookup of the set, give eight counts each. Later read-uniques prove that no update was lost, that each corrected line kept its sharers and that each line with a two-bit error is gone.
    * - ``credits``
      - Each output channel, then all four, withheld for 400 cycles under traffic. Snoop credits withheld during a read-unique to a line shared by all 24 clusters and four more entries with snoops (review R3).
    * - ``selector``
      - About 1,000 cluster-port requests, including physical addresses 0 and 0xFFF_FFFF_FFFF and every residue modulo 24, with back-pressure from a withheld routed channel.
    * - ``latency``
-     - Single lookups on an idle slice in both banks and both cycle parities: miss, shared hit, read-unique with snoop-invalidate, snoop-share, evict, owner's read and miss with a victim. Each must reach its first output in 7 or 8 cycles.
+     - Single lookups on an idle slice in both banks and both cycle parities: miss, shared hit, read-unique with snoop-invalidate, snoop-share, evict, owner's read and miss with a victim. Each must reach its first output in 7 or 8 cycles. Then a miss with a victim into each request entry that a take can reach: each miss keeps its entry by a held fill, so the next one takes the entry above it.
    * - ``ring``
      - Every register and its reset value, way-mask writes of 0x00 and 0xFF refused with the error flag while traffic continues (review R8), twelve bad addresses, frames for other slices and reply frames passed through, a frame dropped while the node sends a reply, dropped responses (one with a wrong generation while its entry waits), surplus credits and bad requests counted, ``ERR_STATUS`` cleared by writing ones.
    * - ``core_reset``
@@ -99,75 +99,75 @@ The run warms up in steps of 2,000 cycles until every footprint line has been in
 
 The run fails when the figure is below 0.85.
 
-.. list-table:: Workload results on the A0 RTL (slice 11)
+.. list-table:: Workload results on the A0 RTL (slice 11, tracker depth 36)
    :header-rows: 1
 
    * - Figure
      - Value
    * - lookups per cycle
-     - 0.930
+     - 0.870
    * - request in
-     - 0.929 flits per cycle
+     - 0.870 flits per cycle
    * - response in
-     - 0.953
+     - 0.917
    * - snoop out
-     - 0.440
+     - 0.428
    * - memory out
-     - 0.589
+     - 0.553
    * - completion out
-     - 0.930
+     - 0.870
    * - routed request out
-     - 0.198
+     - 0.199
 
-Note that the response channel is the busiest, at about 1.02 flits per lookup, because the 30% evicts must be balanced by invalidations of other copies.
+Note that the response channel is the busiest, at about 1.05 flits per lookup, because the 30% evicts must be balanced by invalidations of other copies.
 
 Results
 -------
 
-.. list-table:: Runs on the A0 RTL
+.. list-table:: Runs on the A0 RTL with a tracker depth of 36
    :header-rows: 1
 
    * - Run
      - Result
      - Simulation time
    * - ``workload``
-     - pass, 0.930 lookups per cycle
-     - 2.4 s
+     - pass, 0.870 lookups per cycle
+     - 2.1 s
    * - ``conflict``
      - pass
-     - 0.7 s
+     - 0.4 s
    * - ``victims``
-     - fails, see below
-     - 0.6 s
+     - pass
+     - 0.9 s
    * - ``ecc``
      - pass
-     - 1.0 s
+     - 1.2 s
    * - ``credits``
      - pass
      - 0.4 s
    * - ``selector``
      - pass
-     - 0.2 s
+     - 0.1 s
    * - ``latency``
      - pass, 7 or 8 cycles in every case
-     - 0.1 s
+     - 0.2 s
    * - ``ring``
      - pass
      - 0.6 s
    * - ``core_reset``
      - pass
-     - 0.7 s
+     - 0.4 s
    * - ``ring_reset``
      - pass
-     - 0.5 s
+     - 0.3 s
    * - ``ordering``
      - pass
-     - 0.7 s
+     - 0.3 s
    * - ``random``
      - pass
      - 0.4 s
 
-The ``victims`` run fails in its last case. When an evict has emptied the only free way of the share but its entry is still in the tracker (its completion waits for a credit), the slice back-invalidates another valid line of the share instead of using the invalid way. The Coucal-HA interface document, section Transactions, says that a miss needs a victim only when the set has no invalid way in the requester's share. The outcome is safe for coherence and data, and costs one needless back-invalidate. Either the RTL or that sentence must change. The random mix reaches the same case with other seeds (seed 14 on slice 14, for example).
+The workload figure depends on the tracker depth. It was 0.930 with 48 entries and is 0.870 with 36. A build with 32 entries gave 0.847 and failed the run. When an evict has emptied the only free way of the share while its entry is still in the tracker, the slice must use that invalid way, and the last case of ``victims`` checks it.
 
 Running a test by hand
 ----------------------
@@ -209,7 +209,7 @@ Then run one line of ``tb/runs.txt``:
    * - ``+trace_set``
      - with ``+trace_line``, trace every line of that line's bank and set
 
-All twelve runs take about 8 s of simulation together on this machine, and the build about 3 minutes. A run passes when its last line is ``BENCH PASS``.
+All twelve runs take about 7 s of simulation together on this machine, and the build about 3 minutes. A run passes when its last line is ``BENCH PASS``.
 
 The checks were seen to fail: with a wrapper that corrupts one port at a time (snoop completion count, a lost completion, a forward cluster, a write's data cluster, response epochs, ``cl_req_ready`` forced high, a surplus request credit, the ring error flag, the routed destination, a read's entry number, doubled snoop credits), each of the twelve faults made its run fail, and the run without a fault passed.
 

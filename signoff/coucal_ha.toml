@@ -13,6 +13,33 @@ synth = "build/$revision/results/asap7/coucal_ha/$revision/1_2_yosys.v"
 odb = "build/$revision/results/asap7/coucal_ha/$revision/6_final.odb"
 gds = "build/$revision/results/asap7/coucal_ha/$revision/6_final.gds"
 
+# Port budgets the locked limits leave to the implementation
+# Scan ports are quiet in the functional mode and keep the cluster budget
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.59]
+output_ns = [0.0, 0.59]
+
+# The slice number is a core-clock input with the cluster budget
+[[timing.port]]
+name = "slice_id*"
+modes = ["func"]
+input_ns = [0.0, 0.59]
+
+# In shift the functional ports keep their budgets and the scan ports get 3 ns
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.59]
+output_ns = [0.0, 0.59]
+
+# Every input is driven by a BUFx2 and every output loads 4 fF
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
 # Macros
 [[macro]]
 name = "fakeram_256x128"

@@ -171,6 +171,8 @@ module coucal_ha_tb;
   int version_counter = 0;
   int fill_delay = 32;
   bit hold_fill = 0;
+  bit fill_hold_line[MAX_LINES];
+  int fill_holds = 0;
 
   // Responses waiting for the response channel
   typedef struct {
@@ -367,7 +369,9 @@ module coucal_ha_tb;
     for (int li = 0; li < MAX_LINES; li++) begin
       memory_data[li] = 0;
       golden[li] = 0;
+      fill_hold_line[li] = 0;
     end
+    fill_holds = 0;
     clear_clusters();
     for (int k = 0; k < 3; k++)
       gen_count[k] = 0;
@@ -761,6 +765,19 @@ module coucal_ha_tb;
     completions_in_mesh.push_back(d);
   endfunction
 
+  // Hold or release the fill of one line
+  function automatic bit line_fill_held(longint line);
+    int li;
+    li = model.known(line);
+    return li >= 0 && fill_hold_line[li];
+  endfunction
+
+  function automatic void hold_line_fill(int li, bit hold);
+    if (fill_hold_line[li] != hold)
+      fill_holds += hold ? 1 : -1;
+    fill_hold_line[li] = hold;
+  endfunction
+
   // Choose the next response for the response channel
   function automatic int pick_response();
     int best;
@@ -768,7 +785,7 @@ module coucal_ha_tb;
     foreach (responses[k]) begin
       if (responses[k].ready <= cycle &&
           !(responses[k].kind == KIND_ACK && responses[k].eviction && hold_eviction_acks) &&
-          !(responses[k].kind == KIND_FILL && hold_fill)) begin
+          !(responses[k].kind == KIND_FILL && (hold_fill || (fill_holds > 0 && line_fill_held(responses[k].line))))) begin
         if (best < 0 || responses[k].ready < responses[best].ready)
           best = k;
       end
@@ -1717,10 +1734,109 @@ module coucal_ha_tb;
     finish_checks();
   endtask
 
+  // Fill every way of sets that differ in one set bit, then prove that each line is still held
+  task automatic test_directory_fill();
+    int sets[$];
+    int lines[$];
+    int holders[$];
+    sets.push_back(0);
+    sets.push_back(255);
+    for (int b = 0; b < 8; b++) begin
+      sets.push_back(1 << b);
+      sets.push_back(255 ^ (1 << b));
+    end
+    $display("[bench] victims: every way of %0d sets in each bank filled and checked", sets.size());
+
+    // Install four CPU and four GPU lines in each set
+    for (int bank = 0; bank < 2; bank++) begin
+      foreach (sets[k]) begin
+        for (int w = 0; w < 8; w++) begin
+          int c;
+          c = w < 4 ? (w + k) % 16 : 16 + (w + k) % 8;
+          lines.push_back(home(bank, sets[k], w));
+          holders.push_back(c);
+          void'(request_line(c, OP_READ_SHARED, lines[lines.size() - 1]));
+        end
+      end
+    end
+    wait_idle();
+
+    // Read each line unique from another cluster, which must snoop the sharer that the directory holds
+    foreach (lines[k])
+      void'(request_line((holders[k] + 5) % CLUSTERS, OP_READ_UNIQUE, lines[k]));
+    wait_idle();
+
+    // Empty the sets again
+    foreach (lines[k])
+      void'(request_line((holders[k] + 5) % CLUSTERS, OP_EVICT, lines[k]));
+    wait_idle();
+  endtask
+
+  // Victims must avoid every way held by a request that has finished its lookup
+  task automatic test_held_ways();
+    for (int bank = 0; bank < 2; bank++) begin
+      int set;
+      longint victims_before;
+
+      // Hold three lines of a full share so that the fourth is the only victim
+      for (int free_line = 0; free_line < 4; free_line++) begin
+        int lines[5];
+        bit seen;
+        set = 160 + free_line;
+        $display("[bench] victims: bank %0d, miss into a full share with line %0d the only one not held", bank,
+                 free_line);
+        for (int k = 0; k < 5; k++)
+          lines[k] = home(bank, set, k);
+        for (int k = 0; k < 4; k++)
+          void'(request_line(k, OP_READ_SHARED, lines[k]));
+        wait_idle();
+        hold_fill = 1;
+        for (int k = 0; k < 4; k++) begin
+          if (k != free_line)
+            void'(request_line(8 + k, OP_READ_UNIQUE, lines[k]));
+        end
+        wait_cycles(60);
+        void'(request_line(12, OP_READ_SHARED, lines[4]));
+        seen = 0;
+        for (int t = 0; t < 200 && !seen; t++) begin
+          wait_cycles(1);
+          seen = model.evicting[lines[free_line]];
+        end
+        if (!seen)
+          fail($sformatf("bank %0d set %0d: the only line not held by a request in flight was not taken as the victim",
+                         bank, set));
+        hold_fill = 0;
+        wait_idle();
+      end
+
+      // Fill the share with misses that wait for their fills, so the next miss must wait for a way
+      set = 170;
+      $display("[bench] victims: bank %0d, miss into a share filled by misses that wait for their fills", bank);
+      hold_fill = 1;
+      for (int k = 0; k < 4; k++)
+        void'(request_line(k, OP_READ_SHARED, home(bank, set, k)));
+      wait_cycles(60);
+      victims_before = model.evictions_seen;
+      void'(request_line(4, OP_READ_SHARED, home(bank, set, 4)));
+      wait_cycles(200);
+      if (model.evictions_seen != victims_before)
+        fail($sformatf("bank %0d set %0d: a miss took a victim while every way of its share was held by a miss in flight",
+                       bank, set));
+      hold_fill = 0;
+      wait_idle();
+      if (model.evictions_seen == victims_before)
+        fail($sformatf("bank %0d set %0d: the miss into the full share took no victim once the fills came back", bank,
+                       set));
+    end
+  endtask
+
   // Victims under the way-mask shares
   task automatic test_victims();
     int masks[3];
     masks = '{32'hF0, 32'h01, 32'hFE};
+
+    // Fill the directory before any other case
+    test_directory_fill();
 
     // Fill sets of each share and force victims
     for (int m = 0; m < 3; m++) begin
@@ -1793,6 +1909,7 @@ module coucal_ha_tb;
     wait_idle();
     test_handover();
     test_busy_invalid_way();
+    test_held_ways();
     check_counters(0, 0, 0, 0, 0, 0);
     finish_checks();
   endtask
@@ -2000,8 +2117,77 @@ module coucal_ha_tb;
       expect_write(REG_ECC_CORRECTED, 0, 0, 0);
       expect_write(REG_ERR_STATUS, 32'h1F, 0, 0);
     end
+    test_ecc_ways();
     check_counters(0, 0, 0, 0, 0, 0);
     finish_checks();
+  endtask
+
+  // Forget every cluster copy of a line that the directory lost
+  function automatic void drop_copies(int li);
+    for (int c = 0; c < CLUSTERS; c++) begin
+      if (cluster_state[c][li] != CL_INVALID)
+        invalidate_copy(c, li);
+    end
+  endfunction
+
+  // One-bit and two-bit errors in each of the eight ways of a full set, in both banks
+  task automatic test_ecc_ways();
+    for (int bank = 0; bank < 2; bank++) begin
+      for (int double_error = 0; double_error < 2; double_error++) begin
+        int lines[9];
+        int set;
+        int mode;
+        set = 140 + double_error;
+        mode = (double_error != 0) ? 2 : 1;
+        $display("[bench] ecc: %s errors in each way of bank %0d set %0d", (double_error != 0) ? "two-bit" : "one-bit", bank,
+                 set);
+
+        // Fill both shares of the set
+        for (int w = 0; w < 9; w++)
+          lines[w] = home(bank, set, w);
+        for (int w = 0; w < 4; w++) begin
+          void'(request_line(w, OP_READ_SHARED, lines[w]));
+          void'(request_line(16 + w, OP_READ_SHARED, lines[4 + w]));
+        end
+        wait_idle();
+
+        // Inject into the update of one line, then look up another line of the set
+        for (int w = 0; w < 8; w++) begin
+          int position;
+          int check_line;
+          int check_cluster;
+          position = (double_error != 0) ? (7 * w + 3) % 63 : (9 * w + 1) % 64;
+          expect_write(REG_ECC_INJECT, mode | (position << 2), 0, mode | (position << 2));
+          run_request(8 + w, OP_READ_SHARED, lines[w]);
+          expect_read(REG_ECC_INJECT, 0);
+          if (w < 7) begin
+            check_line = lines[w + 1];
+            check_cluster = 20 + w % 4;
+          end else begin
+            check_line = (double_error != 0) ? lines[8] : lines[0];
+            check_cluster = (double_error != 0) ? 8 : 23;
+          end
+          run_request(check_cluster, OP_READ_SHARED, check_line);
+          if (double_error != 0) begin
+            model.lose_line(model.line_address[lines[w]]);
+            drop_copies(lines[w]);
+          end
+        end
+
+        // Compare the counters with one error per way
+        expect_read((double_error != 0) ? REG_ECC_UNCORRECTABLE : REG_ECC_CORRECTED, 8);
+        expect_read((double_error != 0) ? REG_ECC_CORRECTED : REG_ECC_UNCORRECTABLE, 0);
+        expect_read(REG_ERR_STATUS, (double_error != 0) ? 32'h1 : 32'h2);
+        expect_write(REG_ECC_CORRECTED, 0, 0, 0);
+        expect_write(REG_ECC_UNCORRECTABLE, 0, 0, 0);
+        expect_write(REG_ERR_STATUS, 32'h3, 0, 0);
+
+        // Prove each corrected line kept its sharers and each lost line is gone
+        for (int w = 0; w < 8; w++)
+          void'(request_line(w < 4 ? 4 + w : 16 + w, OP_READ_UNIQUE, lines[w]));
+        wait_idle();
+      end
+    end
   endtask
 
   // Output back-pressure
@@ -2122,8 +2308,56 @@ module coucal_ha_tb;
         measure_latency(9, OP_READ_SHARED, home(bank, set, 4), "miss with victim", worst, parity);
       end
     end
+    test_latency_entries(worst);
     $display("[bench] latency: worst %0d cycles", worst);
     finish_checks();
+  endtask
+
+  // Miss with a victim in each request entry that a take can reach, earlier misses holding the entries below
+  task automatic test_latency_entries(inout int worst);
+    int count;
+    int measured[$];
+    count = tracker_depth - 1;
+    $display("[bench] latency: misses with a victim while 0 to %0d earlier misses wait for their fills", count - 1);
+
+    // Fill the CPU share of one set for each miss
+    for (int i = 0; i < count; i++)
+      for (int k = 0; k < 4; k++)
+        void'(request_line((i + k) % 16, OP_READ_SHARED, home(i % 2, 130 + i, k)));
+    wait_idle();
+
+    // Send each miss on a quiet slice and keep its entry busy
+    for (int i = 0; i < count; i++) begin
+      int li;
+      int id;
+      int latency;
+      li = home(i % 2, 130 + i, 4);
+      hold_line_fill(li, 1);
+      measured.push_back(li);
+      wait_cycles(4);
+      while (model.active_evictions != 0 || snoop_wait.size() != 0 || send_q.size() != 0)
+        wait_cycles(1);
+      wait_cycles(4);
+      if ((cycle % 2) != (i / 2) % 2)
+        wait_cycles(1);
+      id = model.request_count;
+      if (!request_line(8 + i % 8, OP_READ_SHARED, li))
+        fail("bench could not request a miss with a victim");
+      for (int t = 0; t < 200 && !model.requests[id].started; t++)
+        wait_cycles(1);
+      latency = int'(model.requests[id].start_cycle - model.requests[id].arrival);
+      if (!model.requests[id].started || latency > 8 || latency < 7)
+        fail($sformatf("latency of the miss with a victim behind %0d waiting misses is %0d cycles, expected 7 or 8", i,
+                       model.requests[id].started ? latency : -1));
+      if (model.requests[id].started && latency > worst)
+        worst = latency;
+    end
+    $display("[bench] latency: %0d misses with a victim measured behind waiting misses", count);
+
+    // Let the fills return
+    foreach (measured[k])
+      hold_line_fill(measured[k], 0);
+    wait_idle();
   endtask
 
   task automatic measure_latency(int c, int op, int li, string what, inout int worst, input int parity,
