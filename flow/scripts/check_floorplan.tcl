@@ -1,0 +1,263 @@
+# Floorplan and scan targets
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+set design $::env(RESULTS_DIR)/3_3_place_gp.odb
+if {[info exists ::env(CHECK_ODB)]} {
+  set design $::env(CHECK_ODB)
+}
+read_db $design
+read_sdc $::env(COUCAL_FUNC_SDC)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set failures 0
+puts "Floorplan check: $design"
+
+proc result {ok message} {
+  upvar #0 failures failures
+  if {$ok} {
+    puts "PASS: $message"
+  } else {
+    puts "FAIL: $message"
+    incr failures
+  }
+}
+
+proc um {value} {
+  return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc area {box} {
+  return [expr {[um [expr {[$box xMax] - [$box xMin]}]] * [um [expr {[$box yMax] - [$box yMin]}]]}]
+}
+
+# Utilization: standard cells and taps over the core outside the macros, fill excluded
+# The target allows 3 points either way for repair and the scan swap.
+set target $::env(UTILIZATION_TARGET)
+set cell_area 0.0
+set macro_area 0.0
+set cells 0
+set slvt 0
+set macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + [area [$inst getBBox]]}]
+    lappend macros $inst
+    continue
+  }
+  if {[string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} continue
+  set cell_area [expr {$cell_area + [area [$inst getBBox]]}]
+  if {[$master getType] ne "CORE_WELLTAP"} {
+    incr cells
+    if {[string match *_SL [$master getName]]} { incr slvt }
+  }
+}
+set utilization [expr {100 * $cell_area / ([area [$block getCoreArea]] - $macro_area)}]
+result [expr {abs($utilization - $target) <= 3}] [format "utilization %.1f%% (target %d%% +/- 3) with %.0f um2 of cells and taps, %d cells" $utilization $target $cell_area $cells]
+result [expr {100.0 * $slvt / $cells <= 28}] [format "SLVT share %.1f%% of %d cells (at most 28%%)" [expr {100.0 * $slvt / $cells}] $cells]
+
+# Keep-outs: no row within the halo of a macro edge that faces the core
+# Without rows there no cell can be legalized into the keep-out.
+set halo_x [expr {round($::env(MACRO_ROWS_HALO_X) * $dbu)}]
+set halo_y [expr {round($::env(MACRO_ROWS_HALO_Y) * $dbu)}]
+set intruders 0
+foreach inst $macros {
+  set box [$inst getBBox]
+  foreach row [$block getRows] {
+    set r [$row getBBox]
+    if {[$r xMin] < [$box xMax] + $halo_x && [$box xMin] - $halo_x < [$r xMax] &&
+        [$r yMin] < [$box yMax] + $halo_y && [$box yMin] - $halo_y < [$r yMax]} {
+      incr intruders
+      puts "  row [$row getName] lies within the keep-out of [$inst getName]"
+    }
+  }
+}
+result [expr {$intruders == 0}] "keep-outs of $::env(MACRO_ROWS_HALO_X) by $::env(MACRO_ROWS_HALO_Y) um around [llength $macros] macros, $intruders intrusions"
+
+# Macro row: each bank's pairs face their channel and abut back to back
+proc pin_side {inst} {
+  set box [$inst getBBox]
+  set west 0
+  set east 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
+    set pin [$iterm getBBox]
+    if {[$pin xMin] - [$box xMin] < [$box xMax] - [$pin xMax]} { incr west } else { incr east }
+  }
+  return [expr {$west && !$east ? "west" : $east && !$west ? "east" : "mixed"}]
+}
+
+set core [$block getCoreArea]
+set middle [expr {([$core xMin] + [$core xMax]) / 2}]
+foreach bank {0 1} {
+  set row {}
+  foreach index {0 1 2 3} {
+    set inst [$block findInst "u_bank$bank.u_sram$index.u_macro"]
+    if {$inst eq "NULL"} {
+      result 0 "macro u_bank$bank.u_sram$index.u_macro exists"
+      continue
+    }
+    lappend row $inst
+    set box [$inst getBBox]
+    result [expr {[$core yMax] - [$box yMax] < $dbu && ($bank == 0 ? [$box xMax] <= $middle : [$box xMin] >= $middle)}] \
+      "[$inst getName] on the north edge in the [expr {$bank ? "east" : "west"}] half"
+  }
+  if {[llength $row] != 4} continue
+  foreach {left right} $row {
+    set gap [um [expr {[[$right getBBox] xMin] - [[$left getBBox] xMax]}]]
+    result [expr {[pin_side $left] eq "east" && [pin_side $right] eq "west" && $gap >= 12 && $gap <= 20}] \
+      [format "%s (%s) and %s (%s) face a %.1f um channel" [$left getName] [$left getOrient] [$right getName] [$right getOrient] $gap]
+  }
+  result [expr {[[[lindex $row 1] getBBox] xMax] == [[[lindex $row 2] getBBox] xMin]}] "bank $bank pairs abut back to back"
+}
+set bank_bottom [[[$block findInst u_bank0.u_sram0.u_macro] getBBox] yMin]
+foreach index {0 1} {
+  set inst [$block findInst "u_defer.u_sram$index.u_macro"]
+  set box [$inst getBBox]
+  result [expr {[$box yMax] < $bank_bottom && abs(([$box xMin] + [$box xMax]) / 2 - $middle) < 20 * $dbu}] "[$inst getName] in the middle of the south strip"
+}
+
+# Pin sides
+set die [$block getDieArea]
+proc edge {bterm} {
+  set die [[ord::get_db_block] getDieArea]
+  set pin [[lindex [$bterm getBPins] 0] getBBox]
+  if {[$pin yMin] == [$die yMin]} { return south }
+  if {[$pin yMax] == [$die yMax]} { return north }
+  if {[$pin xMin] == [$die xMin]} { return west }
+  if {[$pin xMax] == [$die xMax]} { return east }
+  return inside
+}
+set sides {
+  clk south rst_n west slice_id* west scan_* west test_mode west
+  ms_* south cl_* north ring_clk east ring_rst_n east cfg_* east
+}
+set misplaced 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  if {[llength [$bterm getBPins]] == 0 || [[lindex [$bterm getBPins] 0] getPlacementStatus] eq "NONE"} {
+    incr misplaced
+    puts "  port $name has no pin"
+    continue
+  }
+  set expected ""
+  foreach {pattern side} $sides {
+    if {[string match $pattern $name]} {
+      set expected $side
+      break
+    }
+  }
+  if {[edge $bterm] ne $expected} {
+    incr misplaced
+    puts "  port $name is on the [edge $bterm] edge, not the $expected edge"
+  }
+}
+result [expr {$misplaced == 0}] "every port on its edge, $misplaced misplaced"
+set clock_pin [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+result [expr {[edge [$block findBTerm clk]] eq "south" && [$clock_pin xMin] - [$die xMin] < 10 * $dbu}] \
+  [format "port clk at the southwest corner, %.2f um from the west edge" [um [expr {[$clock_pin xMin] - [$die xMin]}]]]
+
+# Mesh-stop channels in one block each, in data-flow order from west to east
+set order {ms_req_in ms_rsp_in ms_req_out ms_snp_out ms_mem_out ms_cmp_out}
+set previous -1
+set ordered 1
+foreach channel $order {
+  set xs {}
+  foreach bterm [$block getBTerms] {
+    if {[string match ${channel}_* [$bterm getName]]} {
+      lappend xs [[[lindex [$bterm getBPins] 0] getBBox] xMin]
+    }
+  }
+  set xs [lsort -integer $xs]
+  if {[lindex $xs 0] <= $previous} { set ordered 0 }
+  set previous [lindex $xs end]
+}
+result $ordered "mesh-stop channels grouped in the order $order"
+
+# Routing layers
+set max_layer $::env(MAX_ROUTING_LAYER)
+result [expr {$::env(MIN_ROUTING_LAYER) eq "M2" && $max_layer eq "M7"}] "signal routing on $::env(MIN_ROUTING_LAYER) to $max_layer"
+set supply_layers {}
+foreach name {VDD VSS} {
+  set net [$block findNet $name]
+  foreach wire [$net getSWires] {
+    foreach shape [$wire getWires] {
+      if {![$shape isVia]} { dict set supply_layers [[$shape getTechLayer] getName] 1 }
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    foreach pin [$bterm getBPins] {
+      foreach box [$pin getBoxes] { dict set supply_layers pin_[[$box getTechLayer] getName] 1 }
+    }
+  }
+}
+set layers [lsort [dict keys $supply_layers]]
+result [expr {"M8" in $layers && "M9" in $layers && "pin_M9" in $layers && [llength [lsearch -all -glob $layers pin_*]] == 1}] "supply straps on [join $layers { }]"
+set high 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      if {[[$box getTechLayer] getRoutingLevel] > [[[$block getTech] findLayer $max_layer] getRoutingLevel]} { incr high }
+    }
+  }
+}
+result [expr {$high == 0}] "no signal pin above $max_layer, $high found"
+
+# Scan chains: count and clock domain, traced from each scan input
+set scan_flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} { lappend scan_flops $inst }
+}
+set stitched 0
+foreach inst $scan_flops {
+  if {[[$inst findITerm SI] getNet] ne "NULL"} { incr stitched }
+}
+if {$stitched == 0} {
+  puts "NOTE: chains not stitched yet, [llength $scan_flops] scan flops"
+} else {
+  set expected {clk clk clk clk clk clk clk clk ring_clk}
+  set chained 0
+  set stray 0
+  for {set index 0} {$index < 9} {incr index} {
+    set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+    set domains {}
+    set length 0
+    set last ""
+    while {$net ne "NULL" && [llength [$net getBTerms]] < 2} {
+      set next ""
+      foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+          set next [$iterm getInst]
+        }
+      }
+      if {$next eq ""} break
+      dict set domains [get_name [get_property [get_pins [$next getName]/CLK] clocks]] 1
+      if {$last ne "" && [string match *sync_stage1* [$last getName]]} {
+        foreach end [get_fanout -from [get_pins [$last getName]/QN] -endpoints_only -flat] {
+          if {[sta::sta_to_db_inst [$end instance]] ne $next} { incr stray }
+        }
+      }
+      set last $next
+      incr length
+      set net [[$next findITerm QN] getNet]
+      if {$length > [llength $scan_flops]} break
+    }
+    set ends_out [expr {$net ne "NULL" && [lsearch -exact [lmap bterm [$net getBTerms] {$bterm getName}] "scan_out\[$index\]"] >= 0}]
+    set domain [join [dict keys $domains] ,]
+    result [expr {$ends_out && $domain eq [lindex $expected $index] && ![string match *sync_stage1* [$last getName]]}] \
+      "chain $index: $length flops in $domain from scan_in\[$index\] to [expr {$ends_out ? "scan_out\[$index\]" : "nowhere"}]"
+    incr chained $length
+  }
+  result [expr {$chained == [llength $scan_flops]}] "$chained of [llength $scan_flops] scan flops on the nine chains"
+  result [expr {$stray == 0}] "each synchronizer first stage feeds only the next flop of its chain, $stray other loads"
+}
+
+if {$failures} {
+  puts "Floorplan check: $failures failures"
+  exit 1
+}
+puts "Floorplan check: all passed"

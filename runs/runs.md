@@ -1,0 +1,15 @@
+# Placement runs
+
+Figures are at the slow corner in functional mode (scan enable and test mode
+held low), with ideal clocks, 5% derates and 35 ps setup uncertainty; hold is
+at the fast corner with 8 ps. Utilization is standard cells and taps over the
+core outside the macros. Overflow is the share of placer tiles over capacity;
+DRC counts placement violations. Area is standard cells and taps. The SRAM
+timing rests on the macros' typical-only views, so every figure is an
+estimate.
+
+| run | stage reached | WNS (ps) | TNS (ns) | hold (ps) | overflow | DRC | area (um2) | cells | utilization |
+|---|---|---|---|---|---|---|---|---|---|
+| [001](001-first-placement.rst) | detailed placement | -310 | -482.8 | -7.1 | 2.8% | 0 | 10,690 | 74,016 | 53.2% |
+| [002](002-lvt-mapping.rst) | global placement | -205 | -74.3 | -4.1 | 5.0% | not run | 10,072 | 67,860 | 52.5% |
+| [003](003-placement-new-rtl.rst) | detailed placement | -277 | -87.3 | -5.3 | 4.7% | 0 | 10,199 | 68,354 | 52.6% |
