@@ -434,7 +434,7 @@ Requests that meet
    * - Two lookups for the same bank read slot
      - One goes first and the other waits for the bank's next read slot. Order between different lines is free.
    * - Two entries with flits for one output channel
-     - The egress serves entries round robin, one flit per channel per cycle. Request entries are numbered 0 to ``TRACKER_DEPTH`` - 1 and eviction entries follow them. On the completion and memory channels, the entry served after entry e is the next one above e, wrapping around, among those with a flit due, so no entry is passed over twice while it waits. The snoop channel sends every snoop of one entry, in increasing cluster number, before it moves on to the next entry in the same order. One entry sends its memory write before its completion, and its completion last.
+     - The egress serves entries round robin, one flit per channel per cycle. Request entries are numbered 0 to ``TRACKER_DEPTH`` - 1 and eviction entries follow them. On every output channel, the entry served after entry e is the next one above e, wrapping around, among those with a flit due, so no entry is passed over twice while it waits. An entry with several snoops sends one each time its turn comes, in increasing cluster number. One entry sends its memory write before its completion, and its completion last.
    * - A response and the retirement of its entry
      - A response whose entry is not waiting for it, or whose generation or epoch differs from the entry's, is dropped, counted in ``DROPPED_RESPONSES`` and flagged, and its credit is returned. A snoop acknowledgment is accepted while its entry still waits for acknowledgments, whichever cluster sends it. A fill acknowledgment is accepted only after the entry's memory read has left. A second dirty acknowledgment for an entry whose memory write has not left yet waits at the head of the response buffer until it has.
    * - A ring access and a core reset

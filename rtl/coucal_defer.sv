@@ -150,11 +150,10 @@ module coucal_defer
     end
   end
 
+  // Load the append fields every cycle, the valid bit qualifies them and the late append decision stays off them
   always_ff @(posedge clk) begin
-    if (append_valid) begin
-      append_q_list <= append_list;
-      append_q_request <= append_request;
-    end
+    append_q_list <= append_list;
+    append_q_request <= append_request;
     if (pop_accept) begin
       pop_q_source <= pop_list;
       pop_q_entry <= pop_entry;

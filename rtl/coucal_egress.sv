@@ -165,8 +165,12 @@ module coucal_egress
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       completion_count <= '0;
-    end else if (send[CMP_CHANNEL]) begin
-      completion_count[cmp_destination] <= completion_count[cmp_destination] + COMPLETION_COUNT_BITS'(1);
+    end else begin
+      for (int c = 0; c < CLUSTERS; c++) begin
+        if (send[CMP_CHANNEL] && (cmp_destination == CLUSTER_BITS'(c))) begin
+          completion_count[c] <= completion_count[c] + COMPLETION_COUNT_BITS'(1);
+        end
+      end
     end
   end
 

@@ -2,7 +2,7 @@
 module coucal_ha
   import coucal_pkg::*;
 #(
-  parameter int TRACKER_DEPTH = 48
+  parameter int TRACKER_DEPTH = 36
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -54,6 +54,7 @@ module coucal_ha
   // Ingress
   logic                       req_head_valid;
   request_flit_t              req_head_flit;
+  logic [Q_BITS-1:0]          req_head_line_n;
   logic                       req_head_pop;
   logic                       rsp_head_valid;
   response_flit_t             rsp_head_flit;
@@ -274,6 +275,7 @@ module coucal_ha
     .ms_rsp_in_credit (ms_rsp_in_credit),
     .req_head_valid   (req_head_valid),
     .req_head_flit    (req_head_flit),
+    .req_head_line_n  (req_head_line_n),
     .req_head_pop     (req_head_pop),
     .rsp_head_valid   (rsp_head_valid),
     .rsp_head_flit    (rsp_head_flit),
@@ -292,6 +294,7 @@ module coucal_ha
     .slot_bank             (!slot_toggle),
     .head_valid            (req_head_valid),
     .head_flit             (req_head_flit),
+    .head_line_n           (req_head_line_n),
     .head_pop              (req_head_pop),
     .append_valid          (append_valid),
     .append_list           (append_list),
@@ -551,6 +554,9 @@ module coucal_ha
     .evict_targets         (evict_targets),
     .evict_q               (evict_q),
     .evict_generation      (evict_generation),
+    .decide_valid          (decide_valid),
+    .decide_entry          (result_entry),
+    .decide_targets        (decide_targets),
     .snoop_valid           (snoop_valid),
     .snoop_flit            (snoop_flit),
     .snoop_taken           (snoop_taken),

@@ -13,6 +13,7 @@ module coucal_ingress
   output logic                     ms_rsp_in_credit,
   output logic                     req_head_valid,
   output logic [REQ_FLIT_BITS-1:0] req_head_flit,
+  output logic [Q_BITS-1:0]        req_head_line_n,
   input  logic                     req_head_pop,
   output logic                     rsp_head_valid,
   output logic [RSP_FLIT_BITS-1:0] rsp_head_flit,
@@ -26,13 +27,16 @@ module coucal_ingress
 
   request_flit_t             request_in;
   request_flit_t             request_head;
+  request_flit_t             request_next;
+  logic [Q_BITS-1:0]         request_head_line_n;
   request_flit_t             request_body [BODY_SLOTS];
   logic                      request_head_valid;
   logic [2:0]                request_read;
   logic [2:0]                request_write;
   logic [2:0]                request_count;
   logic [COUNT_BITS-1:0]     request_owed;
-  logic [COUNT_BITS-1:0]     request_due;
+  logic [COUNT_BITS-1:0]     request_kept;
+  logic                      request_kept_emit;
   logic [COUNT_BITS:0]       request_held;
   logic                      request_room;
   logic                      request_reserved;
@@ -41,7 +45,6 @@ module coucal_ingress
   logic                      request_head_free;
   logic                      request_body_pop;
   logic                      request_body_push;
-  logic                      request_emit;
   logic                      request_credit_q;
   logic                      bad_request_q;
 
@@ -53,14 +56,13 @@ module coucal_ingress
   logic [2:0]                response_write;
   logic [2:0]                response_count;
   logic [COUNT_BITS-1:0]     response_owed;
-  logic [COUNT_BITS-1:0]     response_due;
   logic [COUNT_BITS:0]       response_held;
   logic                      response_room;
   logic                      response_push;
   logic                      response_head_free;
   logic                      response_body_pop;
   logic                      response_body_push;
-  logic                      response_emit;
+  logic                      response_kept_emit;
   logic                      response_credit_q;
 
   // Clear the reserved bits, they are ignored on input
@@ -95,9 +97,20 @@ module coucal_ingress
     end
   end
 
+  assign request_next = (request_count != '0) ? request_body[request_read] : request_in;
+
   always_ff @(posedge clk) begin
     if (request_head_free) begin
-      request_head <= (request_count != '0) ? request_body[request_read] : request_in;
+      request_head <= request_next;
+    end
+  end
+
+  // Keep a second copy of the head line for the tracker match
+  // The line fans out to every tracker entry, so the match gets its own register. The copy is held inverted,
+  // which keeps synthesis from merging it back into the head register.
+  always_ff @(posedge clk) begin
+    if (request_head_free) begin
+      request_head_line_n <= ~request_next.address[ADDRESS_BITS-1 -: Q_BITS];
     end
   end
 
@@ -128,8 +141,10 @@ module coucal_ingress
   end
 
   // Return request credits for pops and drops, and the initial credits once the sweep is done
-  assign request_due = request_owed + COUNT_BITS'(req_head_pop) + COUNT_BITS'(request_drop);
-  assign request_emit = sweep_done && (request_due != '0);
+  // The pop comes late from the tracker match, so the count is worked out without it and the pop only selects.
+  // With a pop one credit is always due, and it leaves once the sweep is done.
+  assign request_kept = request_owed + COUNT_BITS'(request_drop);
+  assign request_kept_emit = sweep_done && (request_kept != '0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -137,14 +152,15 @@ module coucal_ingress
       request_credit_q <= 1'b0;
       bad_request_q <= 1'b0;
     end else begin
-      request_owed <= request_due - COUNT_BITS'(request_emit);
-      request_credit_q <= request_emit;
+      request_owed <= req_head_pop ? request_kept + COUNT_BITS'(!sweep_done) : request_kept - COUNT_BITS'(request_kept_emit);
+      request_credit_q <= req_head_pop ? sweep_done : request_kept_emit;
       bad_request_q <= request_drop;
     end
   end
 
   assign req_head_valid = request_head_valid;
   assign req_head_flit = request_head;
+  assign req_head_line_n = request_head_line_n;
   assign bad_request = bad_request_q;
 
   // Mask the credit pulse as soon as the reset asserts
@@ -198,16 +214,16 @@ module coucal_ingress
   end
 
   // Return response credits for pops, and the initial credits straight after reset
-  assign response_due = response_owed + COUNT_BITS'(rsp_head_pop);
-  assign response_emit = response_due != '0;
+  // A pop returns its credit at once and leaves the count as it was, so the late pop only selects.
+  assign response_kept_emit = response_owed != '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       response_owed <= COUNT_BITS'(IN_BUFFER_DEPTH);
       response_credit_q <= 1'b0;
     end else begin
-      response_owed <= response_due - COUNT_BITS'(response_emit);
-      response_credit_q <= response_emit;
+      response_owed <= rsp_head_pop ? response_owed : response_owed - COUNT_BITS'(response_kept_emit);
+      response_credit_q <= rsp_head_pop || response_kept_emit;
     end
   end
 

@@ -23,6 +23,11 @@ module coucal_snoop_seq
   input  logic [EVICT_ENTRIES-1:0][Q_BITS-1:0]           evict_q,
   input  logic [EVICT_ENTRIES-1:0]                       evict_generation,
 
+  // Decide stage
+  input  logic                                           decide_valid,
+  input  logic [ENTRY_BITS-1:0]                          decide_entry,
+  input  logic [CLUSTERS-1:0]                            decide_targets,
+
   // Egress
   output logic                                           snoop_valid,
   output snoop_flit_t                                    snoop_flit,
@@ -37,12 +42,22 @@ module coucal_snoop_seq
   localparam int DEPTH = TRACKER_DEPTH;
   localparam int LISTS = TRACKER_DEPTH + EVICT_ENTRIES;
 
+  logic                        current_valid;
+  logic [LISTS-1:0]            current_list;
+  logic [CLUSTERS-1:0]         current_targets;
+  logic [CLUSTERS-1:0]         target_onehot;
+  logic                        targets_after;
+  logic                        current_free;
+  logic [LISTS-1:0]            current_more;
+  logic                        pick_current;
   logic [LISTS-1:0]            candidates;
+  logic                        any_candidate;
   logic [LISTS-1:0]            mask;
   logic [LISTS-1:0]            pick;
+  logic [CLUSTERS-1:0]         pick_targets;
+  logic                        fresh_valid;
+  logic [LISTS-1:0]            fresh_list;
   logic                        eviction;
-  logic [CLUSTERS-1:0]         targets;
-  logic [CLUSTERS-1:0]         target_onehot;
   logic [Q_BITS-1:0]           line_q;
   logic                        generation;
   logic [1:0]                  op;
@@ -53,22 +68,61 @@ module coucal_snoop_seq
   logic [TRANSACTION_BITS-1:0] transaction;
   logic                        forward;
 
-  // Pick an entry round robin
-  assign candidates = {evict_snoop_pending, request_snoop_pending};
+  // Snoop the lowest target of the current entry first
+  // The current entry's targets are held here from its pick, so the flit and the clear start from registers.
+  assign target_onehot = CLUSTERS'(lowest_one(64'(current_targets)));
+  assign targets_after = (current_targets & CLUSTERS'(any_below(64'(current_targets)))) != '0;
+  assign current_free = !current_valid || snoop_taken;
+
+  // Pick the next entry round robin, a cycle ahead
+  // The current entry takes part only with the targets that are left after the one leaving in this cycle, which its
+  // own vector still holds.
+  assign current_more = {LISTS{current_valid && targets_after}} & current_list;
+  assign candidates = ({evict_snoop_pending, request_snoop_pending} & ~({LISTS{current_valid}} & current_list)) | current_more;
+  assign any_candidate = candidates != '0;
   assign pick = LISTS'(round_robin_pick(64'(candidates), 64'(mask)));
-  assign eviction = pick[DEPTH +: EVICT_ENTRIES] != '0;
+  assign pick_current = (pick & current_more) != '0;
+
+  always_comb begin
+    pick_targets = '0;
+    for (int e = 0; e < DEPTH; e++) begin
+      pick_targets = pick_targets | ({CLUSTERS{pick[e]}} & request_targets[e]);
+    end
+    for (int v = 0; v < EVICT_ENTRIES; v++) begin
+      pick_targets = pick_targets | ({CLUSTERS{pick[DEPTH+v]}} & evict_targets[v]);
+    end
+    pick_targets = pick_targets & ~({CLUSTERS{pick_current}} & target_onehot);
+  end
+
+  // Take the entry that decides in this cycle when no other entry waits
+  // Its targets reach the entry only at the end of the cycle, so they come from the decision itself. This keeps
+  // the snoop of an uncontended lookup in the out stage.
+  assign fresh_valid = decide_valid && (decide_targets != '0);
+  assign fresh_list = LISTS'(64'(1) << decide_entry);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      current_valid <= 1'b0;
       mask <= '0;
-    end else if (snoop_taken) begin
-      mask <= LISTS'(round_robin_mask(64'(candidates), 64'(mask)));
+    end else if (current_free) begin
+      current_valid <= any_candidate || fresh_valid;
+      if (any_candidate) begin
+        mask <= LISTS'(round_robin_mask(64'(candidates), 64'(mask)));
+      end
     end
   end
 
-  // Read the picked entry
+  always_ff @(posedge clk) begin
+    if (current_free) begin
+      current_list <= any_candidate ? pick : fresh_list;
+      current_targets <= any_candidate ? pick_targets : decide_targets;
+    end
+  end
+
+  // Read the current entry
+  assign eviction = current_list[DEPTH +: EVICT_ENTRIES] != '0;
+
   always_comb begin
-    targets = '0;
     line_q = '0;
     generation = 1'b0;
     op = '0;
@@ -76,18 +130,16 @@ module coucal_snoop_seq
     requester = '0;
     transaction = '0;
     for (int e = 0; e < DEPTH; e++) begin
-      targets = targets | ({CLUSTERS{pick[e]}} & request_targets[e]);
-      line_q = line_q | ({Q_BITS{pick[e]}} & request_q[e]);
-      generation = generation | (pick[e] & request_generation[e]);
-      op = op | ({2{pick[e]}} & request_op[e]);
-      exclusive_hit = exclusive_hit | (pick[e] & request_exclusive_hit[e]);
-      requester = requester | ({CLUSTER_BITS{pick[e]}} & request_requester[e]);
-      transaction = transaction | ({TRANSACTION_BITS{pick[e]}} & request_transaction[e]);
+      line_q = line_q | ({Q_BITS{current_list[e]}} & request_q[e]);
+      generation = generation | (current_list[e] & request_generation[e]);
+      op = op | ({2{current_list[e]}} & request_op[e]);
+      exclusive_hit = exclusive_hit | (current_list[e] & request_exclusive_hit[e]);
+      requester = requester | ({CLUSTER_BITS{current_list[e]}} & request_requester[e]);
+      transaction = transaction | ({TRANSACTION_BITS{current_list[e]}} & request_transaction[e]);
     end
     for (int v = 0; v < EVICT_ENTRIES; v++) begin
-      targets = targets | ({CLUSTERS{pick[DEPTH+v]}} & evict_targets[v]);
-      line_q = line_q | ({Q_BITS{pick[DEPTH+v]}} & evict_q[v]);
-      generation = generation | (pick[DEPTH+v] & evict_generation[v]);
+      line_q = line_q | ({Q_BITS{current_list[DEPTH+v]}} & evict_q[v]);
+      generation = generation | (current_list[DEPTH+v] & evict_generation[v]);
     end
   end
 
@@ -102,8 +154,7 @@ module coucal_snoop_seq
     end
   end
 
-  // Snoop the lowest cluster first
-  assign target_onehot = CLUSTERS'(lowest_one(64'(targets)));
+  // Build the snoop flit
   assign opcode = eviction ? SNOOP_BACK_INVALIDATE : request_snoop_op;
   assign forward = (opcode == SNOOP_SHARE) || (opcode == SNOOP_INVALIDATE_FORWARD);
 
@@ -114,17 +165,17 @@ module coucal_snoop_seq
     snoop_flit.forward_cluster = forward ? requester : '0;
     snoop_flit.forward_transaction = forward ? transaction : '0;
     snoop_flit.eviction = eviction;
-    snoop_flit.entry = onehot_index(eviction ? 64'(pick[DEPTH +: EVICT_ENTRIES]) : 64'(pick[DEPTH-1:0]));
+    snoop_flit.entry = onehot_index(eviction ? 64'(current_list[DEPTH +: EVICT_ENTRIES]) : 64'(current_list[DEPTH-1:0]));
     snoop_flit.generation = generation;
     snoop_flit.epoch = epoch;
     snoop_flit.line = {line_q, slice_low};
   end
 
-  assign snoop_valid = candidates != '0;
+  assign snoop_valid = current_valid;
 
   // Clear the target that left
   assign snoop_clear = snoop_taken;
-  assign snoop_clear_list = pick;
-  assign snoop_clear_targets = targets & ~target_onehot;
+  assign snoop_clear_list = current_list;
+  assign snoop_clear_targets = current_targets & ~target_onehot;
 
 endmodule

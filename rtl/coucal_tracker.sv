@@ -13,6 +13,7 @@ module coucal_tracker
   // Ingress head
   input  logic                                                  head_valid,
   input  request_flit_t                                         head_flit,
+  input  logic [Q_BITS-1:0]                                     head_line_n,
   output logic                                                  head_pop,
 
   // Deferred queue
@@ -142,6 +143,7 @@ module coucal_tracker
 
   // Match stage
   logic [Q_BITS-1:0]         head_q;
+  logic [Q_BITS-1:0]         match_q;
   defer_request_t            head_request;
   logic [DEPTH-1:0]          match_request;
   logic [EVICT_ENTRIES-1:0]  match_evict;
@@ -154,8 +156,12 @@ module coucal_tracker
   logic                      accept_rule;
   logic                      loop_hold;
   logic                      take_blocked;
+  logic                      take_ready;
+  logic                      append_ready_now;
   logic                      head_take;
   logic                      allocate;
+  logic [DEPTH-1:0]          fresh_live;
+  logic [DEPTH-1:0]          entry_live;
   logic [LISTS-1:0]          has_list;
 
   // Pop arbitration
@@ -230,19 +236,26 @@ module coucal_tracker
 
   // Split the head request
   assign head_q = head_flit.address[ADDRESS_BITS-1 -: Q_BITS];
+  assign match_q = ~head_line_n;
   assign head_request.transaction = head_flit.transaction;
   assign head_request.requester = head_flit.requester;
   assign head_request.gpu = head_flit.gpu;
   assign head_request.dirty = head_flit.dirty;
   assign head_request.opcode = head_flit.opcode;
 
+  // Count the entry allocated in the previous cycle as live
+  // The take decision comes late from the match, so it sets only the fresh-entry register. The entry's own state
+  // bits follow from that register a cycle later, and until then this term covers the entry.
+  assign fresh_live = {DEPTH{fresh_entry_valid}} & fresh_entry;
+  assign entry_live = request_valid | fresh_live;
+
   // Match the head line against every entry
   always_comb begin
     for (int e = 0; e < DEPTH; e++) begin
-      match_request[e] = request_valid[e] && (request_q[e] == head_q);
+      match_request[e] = entry_live[e] && (request_q[e] == match_q);
     end
     for (int v = 0; v < EVICT_ENTRIES; v++) begin
-      match_evict[v] = evict_valid[v] && (evict_q[v] == head_q);
+      match_evict[v] = evict_valid[v] && (evict_q[v] == match_q);
     end
   end
 
@@ -250,13 +263,15 @@ module coucal_tracker
   assign any_match = |match_list;
 
   // Find the free request entries
-  assign free_onehot = DEPTH'(lowest_one(64'(~request_valid)));
+  assign free_onehot = DEPTH'(lowest_one(64'(~entry_live)));
   assign free_index = onehot_index(64'(free_onehot));
   assign free_count = COUNT_BITS'($countones(~request_valid));
   assign list_count = 4'($countones(evict_valid & list_nonempty[DEPTH +: EVICT_ENTRIES]));
 
   // Keep two free entries beyond those owed to eviction lists
-  assign accept_rule = (COUNT_BITS + 1)'(free_count) >= (COUNT_BITS + 1)'(list_count) + (COUNT_BITS + 1)'(2);
+  // The count reads the valid bits straight from their registers, and the entry allocated in the previous cycle,
+  // which has no valid bit yet, is taken off on the other side of the compare.
+  assign accept_rule = (COUNT_BITS + 1)'(free_count) >= (COUNT_BITS + 1)'(list_count) + (COUNT_BITS + 1)'(2) + (COUNT_BITS + 1)'(fresh_entry_valid);
 
   // Hold a head of the looping set until the loop's eviction entry is visible
   assign loop_hold = loop_stage_valid && (head_q[Q_BANK_BIT] == loop_stage_bank) && (head_q[Q_SET_LSB +: SET_BITS] == loop_stage_set);
@@ -266,15 +281,19 @@ module coucal_tracker
   // a cycle and the pop is ready in the next cycle. A new request waits while an eviction entry hands its list
   // over, so the hand-over has the free entry. These conditions come from registers, off the match path.
   assign take_blocked = (evict_retiring != '0) || replay_valid;
-  assign head_take = head_valid && accept_rule && !loop_hold && !take_blocked && ((append_ready && !pop_valid) || !any_match);
+  assign take_ready = head_valid && accept_rule && !loop_hold && !take_blocked;
+  assign append_ready_now = take_ready && append_ready && !pop_valid;
+  assign head_take = take_ready && ((append_ready && !pop_valid) || !any_match);
   assign allocate = head_take && !any_match;
   assign head_pop = head_take;
 
   // Append a matching head to the holder's list
-  assign append_valid = head_take && any_match;
+  // An entry's own match bit already implies a match, so the list test of a retiring entry skips the match
+  // reduction.
+  assign append_valid = append_ready_now && any_match;
   assign append_list = match_list;
   assign append_request = head_request;
-  assign has_list = list_nonempty | ({LISTS{append_valid}} & match_list);
+  assign has_list = list_nonempty | ({LISTS{append_ready_now}} & match_list);
 
   // Pick one deferred list to replay, a cycle ahead so that the list's head reaches the macro from a register
   assign pop_candidates = {evict_retiring, request_takeover} & ~({LISTS{pop_valid}} & pop_list);
@@ -357,7 +376,7 @@ module coucal_tracker
 
   always_comb begin
     for (int e = 0; e < DEPTH; e++) begin
-      bank_candidates[e] = request_queued[e] && (request_q[e][Q_BANK_BIT] == next_bank);
+      bank_candidates[e] = (request_queued[e] || fresh_live[e]) && (request_q[e][Q_BANK_BIT] == next_bank);
     end
   end
 
@@ -448,7 +467,7 @@ module coucal_tracker
     busy_next = '0;
     unlooked_next = head_valid && (head_q[Q_BANK_BIT] == read_bank) && (head_q[Q_SET_LSB +: SET_BITS] == read_set);
     for (int e = 0; e < DEPTH; e++) begin
-      if (request_valid[e] && (request_q[e][Q_BANK_BIT] == read_bank) && (request_q[e][Q_SET_LSB +: SET_BITS] == read_set)) begin
+      if (entry_live[e] && (request_q[e][Q_BANK_BIT] == read_bank) && (request_q[e][Q_SET_LSB +: SET_BITS] == read_set)) begin
         if (request_looked[e] && request_holds_way[e]) begin
           busy_next[request_way[e]] = 1'b1;
         end
@@ -501,10 +520,14 @@ module coucal_tracker
       request_cmp_due <= '0;
     end else begin
       for (int e = 0; e < DEPTH; e++) begin
-        // Start a new request from the head or from an eviction entry's list
-        if ((allocate || transfer_grant) && free_onehot[e]) begin
+        // Start a new request from the head, a cycle after the take, or from an eviction entry's list
+        if (fresh_live[e]) begin
           request_valid[e] <= 1'b1;
-          request_queued[e] <= allocate;
+          request_queued[e] <= 1'b1;
+          request_generation[e] <= !request_generation[e];
+        end
+        if (transfer_grant && free_onehot[e]) begin
+          request_valid[e] <= 1'b1;
           request_generation[e] <= !request_generation[e];
         end
 
