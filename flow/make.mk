@@ -34,7 +34,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 FLOW_SCRIPTS = $(COUCAL_FLOW)/scripts
 
-.PHONY: synth floorplan place dplace check-floorplan check-floorplan-selftest
+.PHONY: synth floorplan place dplace timing-place check-floorplan check-floorplan-selftest
 
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
@@ -67,6 +67,11 @@ $(FLOW_REPORTS)/3_3_checks.rpt: $(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_SCRIPTS)
 # Timing repair waits for the clock tree (post_cts.tcl).
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_REPORTS)/3_3_checks.rpt
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# Slow-corner setup and fast-corner hold of the global placement, functional mode
+timing-place: $(FLOW_RESULTS)/3_3_place_gp.odb
+	$(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/report_timing.tcl RUN_LOG_NAME_STEM=3_3_timing \
+	    TIMING_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb
 
 # Floorplan targets on the placed design of this revision
 check-floorplan: $(FLOW_RESULTS)/3_3_place_gp.odb
