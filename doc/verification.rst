@@ -67,7 +67,7 @@ The runs are listed in ``tb/runs.txt``, one plusargs line each. Each run uses an
    * - ``ecc``
      - ``ECC_INJECT`` mode 3 refused, one-bit errors at bits 0, 5, 30, 60 and 63 corrected and counted, two-bit errors (including bits 63 and 0) counted with the line lost, an injected update read in consecutive read slots of its bank (review R6), and errors in two consecutive writes of one set. In each bank, a one-bit and a two-bit error in the update of each of the eight lines of a full set, found by the next lookup of the set, give eight counts each. Later read-uniques prove that no update was lost, that each corrected line kept its sharers and that each line with a two-bit error is gone.
    * - ``credits``
-     - Each output channel, then all four, withheld for 400 cycles under traffic. Snoop credits withheld during a read-unique to a line shared by all 24 clusters and four more entries with snoops (review R3).
+     - Each output channel, then all four, withheld for 400 cycles under traffic. Snoop credits withheld during a read-unique to a line shared by all 24 clusters and four more entries with snoops (review R3). Then the round-robin rounds below on the memory, completion and snoop channels.
    * - ``selector``
      - About 1,000 cluster-port requests, including physical addresses 0 and 0xFFF_FFFF_FFFF and every residue modulo 24, with back-pressure from a withheld routed channel.
    * - ``latency``
@@ -84,6 +84,19 @@ The runs are listed in ``tb/runs.txt``, one plusargs line each. Each run uses an
      - A seeded mix over hot sets with ten lines and 240 cool lines, with random delays, withheld credits and held fills.
 
 The counterexamples of the protocol models are covered as follows: back-invalidate overtaking a completion and snoop between completion and data in ``ordering``, evict crossing a snoop in ``ordering``, two misses to one full set in ``conflict``, hand-over taking the match stage's entry in ``victims``, and ECC correction overwriting a newer update in ``ecc``.
+
+Round-robin rounds
+------------------
+
+The ``credits`` run ends with three rounds that check the egress order of the interface document (Ordering, row "Two entries with flits for one output channel"). For each round you withhold one channel's credits, give many entries a flit on it, wait 300 quiet cycles so that every one of them is due, and return the credits. The bench then reads the entry of each flit that leaves within 400 cycles:
+
+* memory round: the entry field of each read. The request entries are first held by misses waiting for their fills, then two entries of every three are freed and taken by new misses whose reads are withheld, those from entry 24 up first, 23 entries in all from 0 to 33.
+* completion round: the entry that the request's memory read named. The fills of the same misses return, those of entries 9 to 15 first, so that the round starts at entry 15 and runs through the upper entries before it wraps around.
+* snoop round: the entry field, with the eviction entries numbered after the request entries. Ten read-uniques to lines held by two or three clusters and four misses into full sets, whose victims are held by two clusters, take 14 request entries spread from 0 to 32, the upper ones first. The victims' back-invalidates come from eviction entries.
+
+Placing some entries first leaves the pointer among them, so each round wraps around from the highest entry to the lowest. Every channel serves one flit per turn, so an entry with several snoops sends one in each round. A round fails when an entry is served while a member entry with a flit due lies between it and the entry before it, when an entry is served twice in a row while another member has a flit due, when an entry sends to its clusters out of increasing order, when it has fewer than 8 member entries, or when it never wraps around. The first flit after the credits return only sets the start, because the slice may have chosen it before the round was due.
+
+A member is an entry whose flits were all due before the credits returned. Request entries are members when their request belongs to the round. An eviction entry is a member only while the slice has taken no request for 200 cycles, because the bench cannot tell which miss chose its victim. Flits of other entries may come in between and are judged only by the members that they pass over.
 
 Sustained workload
 ------------------
@@ -211,7 +224,7 @@ Then run one line of ``tb/runs.txt``:
 
 All twelve runs take about 7 s of simulation together on this machine, and the build about 3 minutes. A run passes when its last line is ``BENCH PASS``.
 
-The checks were seen to fail: with a wrapper that corrupts one port at a time (snoop completion count, a lost completion, a forward cluster, a write's data cluster, response epochs, ``cl_req_ready`` forced high, a surplus request credit, the ring error flag, the routed destination, a read's entry number, doubled snoop credits), each of the twelve faults made its run fail, and the run without a fault passed.
+The checks were seen to fail: with a wrapper that corrupts one port at a time (snoop completion count, a lost completion, a forward cluster, a write's data cluster, response epochs, ``cl_req_ready`` forced high, a surplus request credit, the ring error flag, the routed destination, a read's entry number, doubled snoop credits), each of the twelve faults made its run fail, and the run without a fault passed. The snoop round fails with the snoop round-robin mask's bit 15 stuck at 1 (a sign-off mutant, caught in the ``credits`` run). The completion round fails with a completion mask that passes over entries 16 to 23 after a grant below them, built by hand, but the sign-off mutant that inverts one group term of the same priority finder still survives, because it changes the order only in a pointer state that the round does not reach.
 
 Assumptions
 -----------
@@ -224,6 +237,7 @@ Where the specification leaves a point open, the bench assumes the following:
 * The ring reset ends two ring cycles after ``ring_rst_n`` rises (the synchronizer), so the first access after it is sent in the third ring cycle.
 * A write to a read-only register leaves it unchanged, with or without the error flag.
 * A frame that arrives while the node sends a reply is dropped as a whole.
+* A request entry takes the lowest free entry number. Only the spread of the round-robin rounds relies on it, and a round that ends up too small or without a wrap-around fails rather than passing unchecked.
 
 Not checked
 -----------

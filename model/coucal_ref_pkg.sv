@@ -995,6 +995,98 @@ package coucal_ref_pkg;
         error("bench sent an unexpected fill acknowledgment");
     endfunction
 
+    // Report the first three faults of a round
+    function void round_fault(inout int faults, input string message);
+      faults++;
+      if (faults <= 3)
+        error(message);
+    endfunction
+
+    // Check one round of an output channel after its credits came back
+    // Entries are numbered 0 to span - 1, and an unknown entry or target is -1. A member is an entry whose flits
+    // were all due before the credits came back. The first flit's choice may predate the round, so it only sets the
+    // start. Each entry that follows must be the next member above the one before it, wrapping around, that still
+    // has a flit to send, and an entry keeps the channel until its last flit has left.
+    function string check_round(string channel, int span, int entries[$], int targets[$], bit members[$],
+                                longint cycles[$]);
+      int left[int];
+      int last_target[int];
+      int order[$];
+      bit wrapped;
+      int faults;
+      string text;
+      wrapped = 0;
+      faults = 0;
+
+      // Count the flits of each member
+      foreach (entries[k]) begin
+        if (members[k] && entries[k] >= 0) begin
+          if (left.exists(entries[k]))
+            left[entries[k]]++;
+          else
+            left[entries[k]] = 1;
+        end
+      end
+
+      // Follow the order
+      // Every channel serves one flit per turn, so an entry with more flits due waits for the next round.
+      foreach (entries[k]) begin
+        int entry;
+        int previous;
+        entry = entries[k];
+        previous = k > 0 ? entries[k - 1] : -1;
+        if (entry >= 0 && targets[k] >= 0 && last_target.exists(entry) && targets[k] <= last_target[entry])
+          round_fault(faults, $sformatf("%s round at cycle %0d: entry %0d sends to cluster %0d after cluster %0d",
+                                        channel, cycles[k], entry, targets[k], last_target[entry]));
+        if (entry >= 0 && previous >= 0 && entry == previous) begin
+          foreach (left[m]) begin
+            if (m != entry && left[m] > 0) begin
+              round_fault(faults, $sformatf("%s round at cycle %0d: entry %0d is served twice in a row while entry %0d has %0d flits due",
+                                            channel, cycles[k], entry, m, left[m]));
+              break;
+            end
+          end
+        end else if (entry >= 0 && previous >= 0) begin
+          int distance;
+          int passed;
+          distance = (entry - previous + span) % span;
+          passed = -1;
+          foreach (left[m]) begin
+            int ahead;
+            ahead = (m - previous + span) % span;
+            if (left[m] > 0 && m != entry && ahead > 0 && ahead < distance &&
+                (passed < 0 || ahead < (passed - previous + span) % span))
+              passed = m;
+          end
+          if (passed >= 0)
+            round_fault(faults, $sformatf("%s round at cycle %0d: entry %0d follows entry %0d, expected entry %0d",
+                                          channel, cycles[k], entry, previous, passed));
+          if (members[k] && entry < previous)
+            wrapped = 1;
+        end
+        if (entry >= 0 && targets[k] >= 0)
+          last_target[entry] = targets[k];
+        if (entry >= 0 && members[k]) begin
+          left[entry]--;
+          if (order.size() == 0 || order[order.size() - 1] != entry)
+            order.push_back(entry);
+        end
+      end
+
+      if (faults > 3)
+        error($sformatf("%s round breaks the order %0d times in all", channel, faults));
+
+      // Refuse a round too small to show the order
+      if (left.num() < 8)
+        error($sformatf("%s round has only %0d member entries, too few to check the order", channel, left.num()));
+      if (!wrapped)
+        error($sformatf("%s round never wraps around from the highest entry to the lowest", channel));
+      text = "";
+      foreach (order[k])
+        text = {text, $sformatf(" %0d", order[k])};
+      return text;
+    endfunction
+
     function int outstanding();
       return active_ids.size();
     endfunction

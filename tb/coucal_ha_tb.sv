@@ -290,6 +290,16 @@ module coucal_ha_tb;
   // Register expectations
   longint lookups_base = 0;
 
+  // Round-robin rounds captured after a channel's credits return
+  int round_channel = -1;
+  bit round_ids[int];
+  longint round_start = 0;
+  longint last_request_taken = 0;
+  int round_entry[$];
+  int round_target[$];
+  bit round_member[$];
+  longint round_cycle[$];
+
   // Line traced on the console
   longint trace_line = -1;
   bit trace_set = 0;
@@ -729,6 +739,9 @@ module coucal_ha_tb;
     int version;
     int li;
     model.observe_memory(flit, cycle, id, version);
+    if (round_channel == CH_MEMORY)
+      note_round(flit[1:0] == 2'(MEM_READ) ? int'(flit[7:2]) : -1, -1,
+                 flit[1:0] == 2'(MEM_READ) && id >= 0 && round_ids.exists(id));
     li = model.known(longint'(flit[48:11]));
     if (li < 0)
       return;
@@ -752,6 +765,8 @@ module coucal_ha_tb;
     id = model.observe_completion(flit, cycle);
     if (id < 0)
       return;
+    if (round_channel == CH_COMPLETION)
+      note_round(model.requests[id].entry_known ? model.requests[id].entry : -1, -1, round_ids.exists(id));
     check_grant_data(id);
     c = model.requests[id].cluster;
     d.cluster = c;
@@ -763,6 +778,32 @@ module coucal_ha_tb;
       d.deliver = last_delivery[c];
     last_delivery[c] = d.deliver;
     completions_in_mesh.push_back(d);
+  endfunction
+
+  // Record a flit of the round being captured
+  function automatic void note_round(int entry, int target, bit member);
+    round_entry.push_back(entry);
+    round_target.push_back(target);
+    round_member.push_back(member);
+    round_cycle.push_back(cycle);
+  endfunction
+
+  // Number a snoop's entry with the eviction entries above the request entries
+  // An eviction entry counts as a member only while no request has been taken for 200 cycles, because the bench
+  // cannot tell which miss chose its victim.
+  function automatic void note_round_snoop(logic [95:0] flit);
+    int li;
+    bit member;
+    int entry;
+    entry = int'(flit[26:21]);
+    if (flit[20]) begin
+      entry += tracker_depth;
+      member = last_request_taken + 200 < round_start;
+    end else begin
+      li = model.known(longint'(flit[75:38]));
+      member = li >= 0 && model.head[li] >= 0 && round_ids.exists(model.head[li]);
+    end
+    note_round(entry, int'(flit[6:2]), member);
   endfunction
 
   // Hold or release the fill of one line
@@ -938,6 +979,8 @@ module coucal_ha_tb;
       channel_flits[1]++;
       last_progress = cycle;
       model.observe_snoop(snp_f, cycle, completion_now);
+      if (round_channel == CH_SNOOP)
+        note_round_snoop(snp_f);
       target = int'(snp_f[6:2]);
       if (target < CLUSTERS) begin
         waiting_snoop_t w;
@@ -1036,6 +1079,7 @@ module coucal_ha_tb;
       else begin
         void'(model.add_request(s.line, s.cluster, s.op, s.dirty, s.gpu, s.txn, s.version, cycle));
         requests_sent++;
+        last_request_taken = cycle;
       end
     end
     drain_model_errors();
@@ -2235,8 +2279,239 @@ module coucal_ha_tb;
     wait_cycles(100);
     credit_hold[CH_SNOOP] = 0;
     wait_idle();
+    test_round_robin();
     check_counters(0, 0, 0, 0, 0, 0);
     finish_checks();
+  endtask
+
+  // Entry named by the memory read of a line's request
+  function automatic int line_entry(int li);
+    if (model.head[li] < 0 || !model.requests[model.head[li]].entry_known)
+      return -1;
+    return model.requests[model.head[li]].entry;
+  endfunction
+
+  // Line of the next read used to place entries, one per bank and set
+  function automatic int placement_line(int ordinal, inout int number);
+    number++;
+    return home((number - 1) % 2, 200 + (number - 1) / 2, ordinal);
+  endfunction
+
+  // Send a miss whose fill is held
+  function automatic void held_miss(int c, int li);
+    hold_line_fill(li, 1);
+    if (!request_line(c, OP_READ_SHARED, li))
+      fail($sformatf("bench could not send a held miss of cluster %0d to line 0x%010h", c, model.line_address[li]));
+  endfunction
+
+  // Wait until the request of every line has sent its memory read
+  task automatic wait_reads(int lines[$]);
+    for (int t = 0; t < 2000; t++) begin
+      bit all;
+      all = 1;
+      foreach (lines[k]) begin
+        if (line_entry(lines[k]) < 0)
+          all = 0;
+      end
+      if (all)
+        return;
+      wait_cycles(1);
+    end
+    fail("round robin: held misses did not all send their memory reads within 2000 cycles");
+  endtask
+
+  // Let the fills of held lines return and wait until their requests complete
+  task automatic release_fills(int lines[$]);
+    foreach (lines[k])
+      hold_line_fill(lines[k], 0);
+    for (int t = 0; t < 2000; t++) begin
+      bit all;
+      all = 1;
+      foreach (lines[k]) begin
+        if (model.head[lines[k]] >= 0)
+          all = 0;
+      end
+      if (all)
+        return;
+      wait_cycles(1);
+    end
+    fail("round robin: released fills did not complete within 2000 cycles");
+  endtask
+
+  // Hold request entries with misses waiting for their fills
+  task automatic occupy_entries(int ordinal, output int lines[$]);
+    int number;
+    number = 0;
+    lines.delete();
+    for (int k = 0; k < tracker_depth - 2; k++) begin
+      lines.push_back(placement_line(ordinal, number));
+      held_miss((k + 5 * ordinal) % CLUSTERS, lines[k]);
+    end
+    wait_reads(lines);
+  endtask
+
+  // Lines whose requests hold chosen entries, below or from a bound
+  function automatic void entries_between(int lines[$], int modulus, int residue_a, int residue_b, int low, int high,
+                                          output int chosen[$]);
+    chosen.delete();
+    foreach (lines[k]) begin
+      int entry;
+      entry = line_entry(lines[k]);
+      if (entry >= low && entry < high && (entry % modulus == residue_a || entry % modulus == residue_b))
+        chosen.push_back(lines[k]);
+    end
+  endfunction
+
+  // Return the credits of a withheld channel and check the round that leaves
+  task automatic release_round(int ch, string name, int span);
+    string order;
+    round_entry.delete();
+    round_target.delete();
+    round_member.delete();
+    round_cycle.delete();
+    round_start = cycle;
+    round_channel = ch;
+    credit_hold[ch] = 0;
+    wait_cycles(400);
+    round_channel = -1;
+    order = model.check_round(name, span, round_entry, round_target, round_member, round_cycle);
+    drain_model_errors();
+    $display("[bench] round robin: %s round of %0d flits from cycle %0d, entries%s", name, round_entry.size(),
+             round_start, order);
+  endtask
+
+  // Round-robin order of the memory, completion and snoop channels
+  // Each round withholds one channel's credits while entries spread over the numbers get a flit due. Some entries
+  // go first and use up the credits, so the round that leaves when the credits return starts among them and wraps.
+  task automatic test_round_robin();
+    int count;
+    int holders[$];
+    int misses[$];
+    int high[$];
+    int low[$];
+    int early[$];
+    int number;
+    count = tracker_depth - 2;
+
+    // Hold every request entry that the slice accepts
+    $display("[bench] round robin: %0d request entries held by misses waiting for their fills", count);
+    occupy_entries(6, holders);
+
+    // Free the upper chosen entries for misses whose reads are withheld, then the lower ones
+    $display("[bench] round robin: memory reads of two thirds of the entries withheld");
+    credit_hold[CH_MEMORY] = 1;
+    number = 0;
+    entries_between(holders, 3, 0, 1, count - 10, count, high);
+    entries_between(holders, 3, 0, 1, 0, count - 10, low);
+    release_fills(high);
+    foreach (high[k]) begin
+      misses.push_back(placement_line(7, number));
+      held_miss((number + 3) % CLUSTERS, misses[misses.size() - 1]);
+    end
+    wait_cycles(60);
+    release_fills(low);
+    foreach (low[k]) begin
+      misses.push_back(placement_line(7, number));
+      held_miss((number + 3) % CLUSTERS, misses[misses.size() - 1]);
+    end
+    while (send_q.size() != 0)
+      wait_cycles(1);
+    wait_cycles(300);
+    round_ids.delete();
+    foreach (misses[k])
+      round_ids[model.head[misses[k]]] = 1;
+    release_round(CH_MEMORY, "memory", tracker_depth + EVICTION_ENTRIES);
+    foreach (misses[k]) begin
+      if (line_entry(misses[k]) < 0)
+        fail($sformatf("round robin: the read of line 0x%010h did not leave in its round",
+                       model.line_address[misses[k]]));
+    end
+
+    // Let the fills of a few middle entries return with the completion credits withheld, then all others
+    // The round then starts in the middle and passes every upper entry before it wraps around.
+    $display("[bench] round robin: completions of the same entries withheld");
+    credit_hold[CH_COMPLETION] = 1;
+    entries_between(misses, 3, 0, 1, count / 4, count / 4 + 8, early);
+    foreach (early[k])
+      hold_line_fill(early[k], 0);
+    wait_cycles(100);
+    foreach (misses[k])
+      hold_line_fill(misses[k], 0);
+    wait_cycles(300);
+    release_round(CH_COMPLETION, "completion", tracker_depth);
+    foreach (misses[k]) begin
+      if (model.head[misses[k]] >= 0)
+        fail($sformatf("round robin: the completion of line 0x%010h did not leave in its round",
+                       model.line_address[misses[k]]));
+    end
+    release_fills(holders);
+    wait_idle();
+    test_round_robin_snoops();
+  endtask
+
+  // Snoops of request and eviction entries mixed
+  task automatic test_round_robin_snoops();
+    int count;
+    int holders[$];
+    int snooped_lines[$];
+    int unique_count;
+    int victim_count;
+    int part_lines[$];
+    count = tracker_depth - 2;
+
+    // Give ten lines to two or three CPU clusters each, and fill the CPU share of four sets with lines held by two
+    $display("[bench] round robin: snoops of read-uniques and back-invalidates withheld");
+    for (int k = 0; k < 10; k++) begin
+      snooped_lines.push_back(home(k % 2, 220 + k, 0));
+      for (int s = 0; s < 2 + k % 2; s++)
+        void'(request_line((k + 4 * s) % 16, OP_READ_SHARED, snooped_lines[k]));
+    end
+    for (int v = 0; v < 4; v++) begin
+      for (int w = 0; w < 4; w++)
+        for (int s = 0; s < 2; s++)
+          void'(request_line((4 * v + w + 8 * s) % 16, OP_READ_SHARED, home(v % 2, 232 + v, w)));
+    end
+    wait_idle();
+    occupy_entries(8, holders);
+
+    // Place the first requests in upper entries, so that the withheld round starts high
+    credit_hold[CH_SNOOP] = 1;
+    unique_count = 0;
+    victim_count = 0;
+    for (int part = 0; part < 2; part++) begin
+      if (part == 0)
+        entries_between(holders, 5, 0, 2, count - 14, count, part_lines);
+      else
+        entries_between(holders, 5, 0, 2, 0, count - 14, part_lines);
+      release_fills(part_lines);
+      foreach (part_lines[k]) begin
+        if (k % 3 == 1 && victim_count < 4) begin
+          void'(request_line((4 * victim_count + 4) % 16, OP_READ_SHARED,
+                             home(victim_count % 2, 232 + victim_count, 4)));
+          victim_count++;
+        end else if (unique_count < snooped_lines.size()) begin
+          void'(request_line(16 + unique_count % 8, OP_READ_UNIQUE, snooped_lines[unique_count]));
+          unique_count++;
+        end
+      end
+      while (send_q.size() != 0)
+        wait_cycles(1);
+      wait_cycles(60);
+    end
+    wait_cycles(300);
+    round_ids.delete();
+    for (int k = 0; k < unique_count; k++)
+      round_ids[model.head[snooped_lines[k]]] = 1;
+    release_round(CH_SNOOP, "snoop", tracker_depth + EVICTION_ENTRIES);
+    for (int k = 0; k < unique_count; k++) begin
+      int id;
+      id = model.head[snooped_lines[k]];
+      if (id >= 0 && (!model.requests[id].started || model.requests[id].snoop_todo != '0))
+        fail($sformatf("round robin: the snoops of line 0x%010h did not all leave in their round",
+                       model.line_address[snooped_lines[k]]));
+    end
+    release_fills(holders);
+    wait_idle();
   endtask
 
   // Selector routing and back-pressure
