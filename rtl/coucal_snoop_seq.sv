@@ -49,7 +49,7 @@ module coucal_snoop_seq
   logic                        targets_after;
   logic                        current_free;
   logic [LISTS-1:0]            current_more;
-  logic                        pick_current;
+  logic [LISTS-1:0][CLUSTERS-1:0] leaving;
   logic [LISTS-1:0]            candidates;
   logic                        any_candidate;
   logic [LISTS-1:0]            mask;
@@ -81,17 +81,23 @@ module coucal_snoop_seq
   assign candidates = ({evict_snoop_pending, request_snoop_pending} & ~({LISTS{current_valid}} & current_list)) | current_more;
   assign any_candidate = candidates != '0;
   assign pick = LISTS'(round_robin_pick(64'(candidates), 64'(mask)));
-  assign pick_current = (pick & current_more) != '0;
+
+  // Drop the leaving target from the current entry's vector before the pick arrives
+  // Masking each entry's vector ahead of the wide mux keeps the late pick off the clear.
+  always_comb begin
+    for (int e = 0; e < LISTS; e++) begin
+      leaving[e] = (current_valid && current_list[e]) ? target_onehot : '0;
+    end
+  end
 
   always_comb begin
     pick_targets = '0;
     for (int e = 0; e < DEPTH; e++) begin
-      pick_targets = pick_targets | ({CLUSTERS{pick[e]}} & request_targets[e]);
+      pick_targets = pick_targets | ({CLUSTERS{pick[e]}} & request_targets[e] & ~leaving[e]);
     end
     for (int v = 0; v < EVICT_ENTRIES; v++) begin
-      pick_targets = pick_targets | ({CLUSTERS{pick[DEPTH+v]}} & evict_targets[v]);
+      pick_targets = pick_targets | ({CLUSTERS{pick[DEPTH+v]}} & evict_targets[v] & ~leaving[DEPTH+v]);
     end
-    pick_targets = pick_targets & ~({CLUSTERS{pick_current}} & target_onehot);
   end
 
   // Take the entry that decides in this cycle when no other entry waits
