@@ -113,7 +113,7 @@ The plan estimated 330 cells per request entry. The RTL needs about 600, mostly 
    * - 32
      - 0.847
 
-Depth 32 misses the target of 0.85, so the depth is 36. The mean entry lifetime on this workload is about 40 cycles, longer than the plan's 31, because a miss waits 32 cycles for its fill after the 7-cycle lookup and a snoop-share waits 16 cycles for its answer. The response channel is the busiest one, at about 1.02 flits per lookup.
+Depth 32 misses the target of 0.85, so the depth is 36. At depth 36 the global placement holds 55,552 cells and 8,505 um2 of standard cells and taps (run 004), still above the planned 50,000. The mean entry lifetime on this workload is about 40 cycles, longer than the plan's 31, because a miss waits 32 cycles for its fill after the 7-cycle lookup and a snoop-share waits 16 cycles for its answer. The response channel is the busiest one, at about 1.02 flits per lookup.
 
 Pipeline and latency
 --------------------

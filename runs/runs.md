@@ -13,3 +13,4 @@ estimate.
 | [001](001-first-placement.rst) | detailed placement | -310 | -482.8 | -7.1 | 2.8% | 0 | 10,690 | 74,016 | 53.2% |
 | [002](002-lvt-mapping.rst) | global placement | -205 | -74.3 | -4.1 | 5.0% | not run | 10,072 | 67,860 | 52.5% |
 | [003](003-placement-new-rtl.rst) | detailed placement | -277 | -87.3 | -5.3 | 4.7% | 0 | 10,199 | 68,354 | 52.6% |
+| [004](004-snoop-pick.rst) | global placement | -105 | -16.1 | -8.8 | 3.8% | not run | 8,505 | 55,552 | 51.0% |
