@@ -62,7 +62,7 @@ Each bank alternates read and write slots. Bank 0 reads at the clock edges that 
 
 ECC is checked on ``rd_q`` in the loop cycle, beside the loop, for every macro word that the bypass does not replace. A word taken from the pending register is exempt, because its write carries fresh check bits. A correctable error squashes the loop's update, the corrected macro word is written instead, and the request goes back to its bank queue. A correction rewrites only words that came from the macro, so it can never overwrite a newer pending update. An uncorrectable error is counted and logged in a sticky status bit, the way is rewritten as invalid, and the request replays. The ``ECC_INJECT`` register flips one or two bits of the next directory update, so the testbench reaches every ECC path from the ports.
 
-Hits are searched in all eight ways. A victim comes only from the requester's share of the way mask, prefers an invalid way, and otherwise takes a not-recently-used way. Ways held by a tracker entry that has finished its lookup (the busy-way mask) are never victims. An invalid way is free even while an entry holds it, because only an evict that removed the last sharer leaves a held way invalid. The tracker records an entry's way at the end of its loop cycle, so the same bank's next read cycle already sees it. An entry that has not finished its lookup has no way yet and may hold any line of its set. So while any valid entry of the same set is still before its loop, including the request at the head of the ingress buffer, the loop may take only an invalid way. An entry whose error-free lookup has missed carries a missed mark and is left out of that test, because its line cannot be in the set until its own lookup installs it. A valid victim with sharers is back-invalidated under an eviction entry, which is allocated at the end of the loop cycle, so a request for the victim line that is matched in the next cycle already waits behind it. When the victim must be valid and no way of the share qualifies, or no eviction entry is free, the lookup replays before the pending register is written.
+Hits are searched in all eight ways. A victim comes only from the requester's share of the way mask, prefers an invalid way, and otherwise takes a not-recently-used way. Ways held by a tracker entry that has finished its lookup (the busy-way mask) are never victims. An invalid way is free even while an entry holds it, because only an evict that removed the last sharer leaves a held way invalid. The bank reports the loop's outcome (way, miss and replay) from registers in the decide stage, and the tracker records it in the entry at the end of that cycle. The same bank's next read falls in that decide cycle, so its busy-way mask and same-set test take the outcome straight from the decide stage. An entry that has not finished its lookup has no way yet and may hold any line of its set. So while any valid entry of the same set is still before its loop, including the request at the head of the ingress buffer, the loop may take only an invalid way. An entry whose error-free lookup has missed carries a missed mark and is left out of that test, because its line cannot be in the set until its own lookup installs it. A valid victim with sharers is back-invalidated under an eviction entry, which is allocated at the end of the loop cycle, so a request for the victim line that is matched in the next cycle already waits behind it. Only the entry's line and valid flag are written in the loop cycle. Its snoop targets and generation bit are captured in one register and copied into the entry a cycle later, and the snoop sequencer and the response check read them from that register in the meantime. When the victim must be valid and no way of the share qualifies, or no eviction entry is free, the lookup replays before the pending register is written.
 
 After the core reset a sweep writes every directory word as invalid with correct check bits, in 256 cycles with both slots used. Request credits are returned only after the sweep.
 

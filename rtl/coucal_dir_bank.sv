@@ -28,14 +28,10 @@ module coucal_dir_bank
   input  logic [5:0]              inject_bit,
   output logic                    inject_used,
 
+  output logic                    loop_valid,
   output logic                    evict_alloc,
   output logic [TAG_BITS-1:0]     evict_tag,
   output logic [CLUSTERS-1:0]     evict_sharers,
-  output logic                    loop_valid,
-  output logic [ENTRY_BITS-1:0]   loop_entry,
-  output logic                    loop_replay,
-  output logic                    loop_missed,
-  output logic [WAY_BITS-1:0]     loop_way,
 
   output logic                    result_valid,
   output logic [ENTRY_BITS-1:0]   result_entry,
@@ -45,7 +41,6 @@ module coucal_dir_bank
   output logic [WAY_BITS-1:0]     result_way,
   output logic [2:0]              result_old_state,
   output logic [CLUSTERS-1:0]     result_old_sharers,
-  output logic                    result_victim,
   output logic                    ecc_corrected,
   output logic                    ecc_uncorrectable,
   output logic                    sweep_done
@@ -112,6 +107,7 @@ module coucal_dir_bank
   logic [WAYS-1:0][6:0]            read_syndrome;
 
   dir_entry_t [WAYS-1:0]           rd_q;
+  logic [ENTRY_BITS-1:0]           loop_entry;
   logic [WAYS-1:0][6:0]            loop_syndrome;
   logic [SET_BITS-1:0]             loop_set;
   logic [TAG_BITS-1:0]             loop_tag;
@@ -445,12 +441,11 @@ module coucal_dir_bank
     pending_inject_bit <= inject_bit;
     result_entry <= loop_entry;
     result_replay <= replay;
-    result_missed <= loop_missed;
+    result_missed <= !any_error && !any_hit;
     result_hit <= any_hit;
     result_way <= update_number;
     result_old_state <= {1'b0, old_entry.state};
     result_old_sharers <= old_entry.sharers;
-    result_victim <= evict_alloc;
   end
 
   // Keep the pending word through the next loop after its write, for the bypass
@@ -486,10 +481,7 @@ module coucal_dir_bank
     end
   end
 
-  // Report the loop to the tracker
-  assign loop_replay = replay;
-  assign loop_missed = !any_error && !any_hit;
-  assign loop_way = update_number;
+  // Report the victim to the tracker
   assign evict_alloc = victim_taken;
   assign evict_tag = victim_entry.tag;
   assign evict_sharers = victim_entry.sharers;

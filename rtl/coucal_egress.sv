@@ -78,8 +78,8 @@ module coucal_egress
   completion_flit_t                 cmp_flit;
   logic [1:0]                       cmp_request_op;
   logic                             cmp_exclusive_hit;
-  logic [CLUSTER_BITS-1:0]          cmp_destination;
   logic [CLUSTERS-1:0][COMPLETION_COUNT_BITS-1:0] completion_count;
+  completion_flit_t                 cmp_at_port;
 
   // Memory channel
   logic [LISTS-1:0]                 mem_candidates;
@@ -151,8 +151,6 @@ module coucal_egress
     end
   end
 
-  assign cmp_destination = cmp_flit.destination;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cmp_mask <= '0;
@@ -162,12 +160,16 @@ module coucal_egress
   end
 
   // Count the completions sent to each cluster
+  // A count moves a cycle after the send, from the output register, which keeps the round-robin pick off the
+  // counters. A snoop stamped in that cycle adds the completion that is at the port.
+  assign cmp_at_port = ms_cmp_out_flit;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       completion_count <= '0;
     end else begin
       for (int c = 0; c < CLUSTERS; c++) begin
-        if (send[CMP_CHANNEL] && (cmp_destination == CLUSTER_BITS'(c))) begin
+        if (ms_cmp_out_valid && (cmp_at_port.destination == CLUSTER_BITS'(c))) begin
           completion_count[c] <= completion_count[c] + COMPLETION_COUNT_BITS'(1);
         end
       end
@@ -180,7 +182,8 @@ module coucal_egress
 
   always_comb begin
     snp_flit = snoop_flit;
-    snp_flit.completion_count = completion_count[snoop_flit.target];
+    snp_flit.completion_count = completion_count[snoop_flit.target] +
+                                COMPLETION_COUNT_BITS'(ms_cmp_out_valid && (cmp_at_port.destination == snoop_flit.target));
   end
 
   // Pick a memory request round robin

@@ -101,10 +101,8 @@ module coucal_ha
   logic [1:0][TAG_BITS-1:0]               bank_evict_tag;
   logic [1:0][CLUSTERS-1:0]               bank_evict_sharers;
   logic [1:0]                             bank_loop_valid;
-  logic [1:0][ENTRY_BITS-1:0]             bank_loop_entry;
-  logic [1:0]                             bank_loop_replay;
-  logic [1:0]                             bank_loop_missed;
-  logic [1:0][WAY_BITS-1:0]               bank_loop_way;
+  logic [1:0]                             bank_result_missed;
+  logic [1:0][WAY_BITS-1:0]               bank_result_way;
   logic [1:0]                             bank_result_valid;
   logic [1:0][ENTRY_BITS-1:0]             bank_result_entry;
   logic [1:0]                             bank_result_replay;
@@ -120,12 +118,7 @@ module coucal_ha
   logic                       read_valid;
   logic                       read_bank;
   logic [SET_BITS-1:0]        read_set;
-  logic                       loop_valid;
   logic                       loop_bank;
-  logic [ENTRY_BITS-1:0]      loop_entry;
-  logic                       loop_replay;
-  logic                       loop_missed;
-  logic [WAY_BITS-1:0]        loop_way;
   logic                       evict_alloc;
   logic [TAG_BITS-1:0]        evict_tag;
   logic [CLUSTERS-1:0]        evict_sharers;
@@ -133,6 +126,8 @@ module coucal_ha
   logic                       result_bank;
   logic [ENTRY_BITS-1:0]      result_entry;
   logic                       result_replay;
+  logic                       result_missed;
+  logic [WAY_BITS-1:0]        result_way;
   logic                       result_hit;
   logic [2:0]                 result_old_state;
   logic [CLUSTERS-1:0]        result_old_sharers;
@@ -323,17 +318,14 @@ module coucal_ha
     .loop_busy_ways        (loop_busy_ways),
     .loop_set_unlooked     (loop_set_unlooked),
     .evict_entry_free      (evict_entry_free),
-    .loop_valid            (loop_valid),
-    .loop_entry            (loop_entry),
-    .loop_replay           (loop_replay),
-    .loop_missed           (loop_missed),
-    .loop_way              (loop_way),
     .evict_alloc           (evict_alloc),
     .evict_tag             (evict_tag),
     .evict_sharers         (evict_sharers),
     .result_valid          (result_valid),
     .result_entry          (result_entry),
     .result_replay         (result_replay),
+    .result_missed         (result_missed),
+    .result_way            (result_way),
     .decide_op             (decide_op),
     .decide_dirty          (decide_dirty),
     .decide_requester      (decide_requester),
@@ -428,19 +420,14 @@ module coucal_ha
     .evict_tag          (bank_evict_tag[0]),
     .evict_sharers      (bank_evict_sharers[0]),
     .loop_valid         (bank_loop_valid[0]),
-    .loop_entry         (bank_loop_entry[0]),
-    .loop_replay        (bank_loop_replay[0]),
-    .loop_missed        (bank_loop_missed[0]),
-    .loop_way           (bank_loop_way[0]),
     .result_valid       (bank_result_valid[0]),
     .result_entry       (bank_result_entry[0]),
     .result_replay      (bank_result_replay[0]),
-    .result_missed      (),
+    .result_missed      (bank_result_missed[0]),
     .result_hit         (bank_result_hit[0]),
-    .result_way         (),
+    .result_way         (bank_result_way[0]),
     .result_old_state   (bank_result_old_state[0]),
     .result_old_sharers (bank_result_old_sharers[0]),
-    .result_victim      (),
     .ecc_corrected      (bank_ecc_corrected[0]),
     .ecc_uncorrectable  (bank_ecc_uncorrectable[0]),
     .sweep_done         (bank_sweep_done[0])
@@ -473,19 +460,14 @@ module coucal_ha
     .evict_tag          (bank_evict_tag[1]),
     .evict_sharers      (bank_evict_sharers[1]),
     .loop_valid         (bank_loop_valid[1]),
-    .loop_entry         (bank_loop_entry[1]),
-    .loop_replay        (bank_loop_replay[1]),
-    .loop_missed        (bank_loop_missed[1]),
-    .loop_way           (bank_loop_way[1]),
     .result_valid       (bank_result_valid[1]),
     .result_entry       (bank_result_entry[1]),
     .result_replay      (bank_result_replay[1]),
-    .result_missed      (),
+    .result_missed      (bank_result_missed[1]),
     .result_hit         (bank_result_hit[1]),
-    .result_way         (),
+    .result_way         (bank_result_way[1]),
     .result_old_state   (bank_result_old_state[1]),
     .result_old_sharers (bank_result_old_sharers[1]),
-    .result_victim      (),
     .ecc_corrected      (bank_ecc_corrected[1]),
     .ecc_uncorrectable  (bank_ecc_uncorrectable[1]),
     .sweep_done         (bank_sweep_done[1])
@@ -498,12 +480,7 @@ module coucal_ha
   assign read_bank = bank_read_valid[1];
   assign read_set = bank_read_set[read_bank];
 
-  assign loop_valid = |bank_loop_valid;
   assign loop_bank = bank_loop_valid[1];
-  assign loop_entry = bank_loop_entry[loop_bank];
-  assign loop_replay = bank_loop_replay[loop_bank];
-  assign loop_missed = bank_loop_missed[loop_bank];
-  assign loop_way = bank_loop_way[loop_bank];
   assign evict_alloc = |bank_evict_alloc;
   assign evict_tag = bank_evict_tag[loop_bank];
   assign evict_sharers = bank_evict_sharers[loop_bank];
@@ -512,6 +489,8 @@ module coucal_ha
   assign result_bank = bank_result_valid[1];
   assign result_entry = bank_result_entry[result_bank];
   assign result_replay = bank_result_replay[result_bank];
+  assign result_missed = bank_result_missed[result_bank];
+  assign result_way = bank_result_way[result_bank];
   assign result_hit = bank_result_hit[result_bank];
   assign result_old_state = bank_result_old_state[result_bank];
   assign result_old_sharers = bank_result_old_sharers[result_bank];

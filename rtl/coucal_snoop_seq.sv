@@ -48,10 +48,11 @@ module coucal_snoop_seq
   logic [CLUSTERS-1:0]         target_onehot;
   logic                        targets_after;
   logic                        current_free;
-  logic [LISTS-1:0]            current_more;
-  logic [LISTS-1:0][CLUSTERS-1:0] leaving;
+  logic                        current_more;
   logic [LISTS-1:0]            candidates;
+  logic                        any_other;
   logic                        any_candidate;
+  logic [LISTS-1:0]            other_pick;
   logic [LISTS-1:0]            mask;
   logic [LISTS-1:0]            pick;
   logic [CLUSTERS-1:0]         pick_targets;
@@ -75,28 +76,26 @@ module coucal_snoop_seq
   assign current_free = !current_valid || snoop_taken;
 
   // Pick the next entry round robin, a cycle ahead
-  // The current entry takes part only with the targets that are left after the one leaving in this cycle, which its
-  // own vector still holds.
-  assign current_more = {LISTS{current_valid && targets_after}} & current_list;
-  assign candidates = ({evict_snoop_pending, request_snoop_pending} & ~({LISTS{current_valid}} & current_list)) | current_more;
-  assign any_candidate = candidates != '0;
-  assign pick = LISTS'(round_robin_pick(64'(candidates), 64'(mask)));
-
-  // Drop the leaving target from the current entry's vector before the pick arrives
-  // Masking each entry's vector ahead of the wide mux keeps the late pick off the clear.
-  always_comb begin
-    for (int e = 0; e < LISTS; e++) begin
-      leaving[e] = (current_valid && current_list[e]) ? target_onehot : '0;
-    end
-  end
+  // The mask always stands just above the current entry, so the current entry comes last in the round and is
+  // picked again only when no other entry waits. The round-robin choice then needs only the other entries, and
+  // the current entry's remaining targets stay off its path.
+  assign current_more = current_valid && targets_after;
+  assign candidates = {evict_snoop_pending, request_snoop_pending} & ~({LISTS{current_valid}} & current_list);
+  assign any_other = candidates != '0;
+  assign any_candidate = any_other || current_more;
+  assign other_pick = LISTS'(round_robin_pick(64'(candidates), 64'(mask)));
+  assign pick = any_other ? other_pick : current_list;
 
   always_comb begin
     pick_targets = '0;
     for (int e = 0; e < DEPTH; e++) begin
-      pick_targets = pick_targets | ({CLUSTERS{pick[e]}} & request_targets[e] & ~leaving[e]);
+      pick_targets = pick_targets | ({CLUSTERS{other_pick[e]}} & request_targets[e]);
     end
     for (int v = 0; v < EVICT_ENTRIES; v++) begin
-      pick_targets = pick_targets | ({CLUSTERS{pick[DEPTH+v]}} & evict_targets[v] & ~leaving[DEPTH+v]);
+      pick_targets = pick_targets | ({CLUSTERS{other_pick[DEPTH+v]}} & evict_targets[v]);
+    end
+    if (!any_other) begin
+      pick_targets = current_targets & ~target_onehot;
     end
   end
 
@@ -112,8 +111,10 @@ module coucal_snoop_seq
       mask <= '0;
     end else if (current_free) begin
       current_valid <= any_candidate || fresh_valid;
-      if (any_candidate) begin
+      if (any_other) begin
         mask <= LISTS'(round_robin_mask(64'(candidates), 64'(mask)));
+      end else if (!current_more && fresh_valid) begin
+        mask <= LISTS'(any_below(64'(fresh_list)));
       end
     end
   end

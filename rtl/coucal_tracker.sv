@@ -50,11 +50,6 @@ module coucal_tracker
   output logic                                                  evict_entry_free,
 
   // Bank loop stage
-  input  logic                                                  loop_valid,
-  input  logic [ENTRY_BITS-1:0]                                 loop_entry,
-  input  logic                                                  loop_replay,
-  input  logic                                                  loop_missed,
-  input  logic [WAY_BITS-1:0]                                   loop_way,
   input  logic                                                  evict_alloc,
   input  logic [TAG_BITS-1:0]                                   evict_tag,
   input  logic [CLUSTERS-1:0]                                   evict_sharers,
@@ -63,6 +58,8 @@ module coucal_tracker
   input  logic                                                  result_valid,
   input  logic [ENTRY_BITS-1:0]                                 result_entry,
   input  logic                                                  result_replay,
+  input  logic                                                  result_missed,
+  input  logic [WAY_BITS-1:0]                                   result_way,
   output logic [1:0]                                            decide_op,
   output logic                                                  decide_dirty,
   output logic [CLUSTER_BITS-1:0]                               decide_requester,
@@ -138,8 +135,8 @@ module coucal_tracker
   // Eviction entry state
   logic [EVICT_ENTRIES-1:0]                      evict_retiring;
   logic [EVICT_ENTRIES-1:0][ACK_COUNT_BITS-1:0]  evict_ack_count;
-  logic                                          fresh_valid;
-  logic [EVICT_ENTRY_BITS-1:0]                   fresh_index;
+  logic [EVICT_ENTRIES-1:0]                      fresh_onehot;
+  logic                                          fresh_any;
 
   // Match stage
   logic [Q_BITS-1:0]         head_q;
@@ -223,15 +220,17 @@ module coucal_tracker
   logic [EVICT_ENTRIES-1:0]  evict_clk;
   logic [EVICT_ENTRIES-1:0]  evict_done;
   logic [EVICT_ENTRIES-1:0]  evict_free_after;
-  logic [CLUSTERS-1:0]       fresh_targets;
+  logic [CLUSTERS-1:0]       fresh_sharers;
+  logic [EVICT_ENTRIES-1:0]  evict_free_other;
+  logic [EVICT_ENTRIES-1:0][CLUSTERS-1:0] evict_target_store;
+  logic [EVICT_ENTRIES-1:0]  evict_generation_store;
 
   // Entry decoders
-  logic [DEPTH-1:0]          loop_onehot;
   logic [DEPTH-1:0]          result_onehot;
+  logic [DEPTH-1:0]          result_looked;
   logic [DEPTH-1:0]          read_stage_onehot;
   logic [DEPTH-1:0]          rsp_request_hit;
   logic [EVICT_ENTRIES-1:0]  rsp_evict_hit;
-  logic [EVICT_ENTRIES-1:0]  fresh_onehot;
   logic [ACK_COUNT_BITS-1:0] rsp_ack_left;
 
   // Split the head request
@@ -463,15 +462,24 @@ module coucal_tracker
   // Build the busy-way mask and the unlooked test for the set being read
   // An entry that missed is left out of the unlooked test, because its line cannot be in the set before its own
   // lookup installs it. Otherwise two misses to one full set would replay each other without end.
+  // The loop outcome reaches the entries a cycle late, in the decide stage, because the loop's outputs arrive too
+  // late to cross the tracker in their own cycle. The bank read in that decide cycle is of the same bank, so the
+  // outcome is taken here from the decide stage directly.
+  assign result_looked = result_onehot & {DEPTH{!result_replay}};
+
   always_comb begin
     busy_next = '0;
     unlooked_next = head_valid && (head_q[Q_BANK_BIT] == read_bank) && (head_q[Q_SET_LSB +: SET_BITS] == read_set);
     for (int e = 0; e < DEPTH; e++) begin
       if (entry_live[e] && (request_q[e][Q_BANK_BIT] == read_bank) && (request_q[e][Q_SET_LSB +: SET_BITS] == read_set)) begin
-        if (request_looked[e] && request_holds_way[e]) begin
+        if (result_looked[e]) begin
+          if (!((decide_op == OP_EVICT) && result_missed)) begin
+            busy_next[result_way] = 1'b1;
+          end
+        end else if (request_looked[e] && request_holds_way[e]) begin
           busy_next[request_way[e]] = 1'b1;
         end
-        if (!request_looked[e] && !request_missed[e] && !read_stage_onehot[e]) begin
+        if (!request_looked[e] && !result_looked[e] && !request_missed[e] && !(result_onehot[e] && result_missed) && !read_stage_onehot[e]) begin
           unlooked_next = 1'b1;
         end
       end
@@ -484,12 +492,10 @@ module coucal_tracker
   end
 
   // Decode the entry numbers once for every entry
-  assign loop_onehot = {DEPTH{loop_valid}} & DEPTH'(64'(1) << loop_entry);
   assign result_onehot = {DEPTH{result_valid}} & DEPTH'(64'(1) << result_entry);
   assign read_stage_onehot = DEPTH'(64'(1) << read_stage_entry);
   assign rsp_request_hit = {DEPTH{!rsp_eviction}} & DEPTH'(64'(1) << rsp_entry);
   assign rsp_evict_hit = {EVICT_ENTRIES{rsp_eviction}} & EVICT_ENTRIES'(64'(1) << rsp_entry);
-  assign fresh_onehot = {EVICT_ENTRIES{fresh_valid}} & EVICT_ENTRIES'(8'(1) << fresh_index);
 
   // Count down the acknowledgments of the addressed entry
   always_comb begin
@@ -546,13 +552,13 @@ module coucal_tracker
         end
 
         // Record the loop outcome
-        if (loop_onehot[e]) begin
-          if (loop_missed) begin
+        if (result_onehot[e]) begin
+          if (result_missed) begin
             request_missed[e] <= 1'b1;
           end
-          if (!loop_replay) begin
+          if (!result_replay) begin
             request_looked[e] <= 1'b1;
-            request_holds_way[e] <= !((loop_stage_op == OP_EVICT) && loop_missed);
+            request_holds_way[e] <= !((decide_op == OP_EVICT) && result_missed);
           end
         end
 
@@ -608,8 +614,8 @@ module coucal_tracker
   // Update the request entry data fields
   always_ff @(posedge clk) begin
     for (int e = 0; e < DEPTH; e++) begin
-      if (loop_onehot[e] && !loop_replay) begin
-        request_way[e] <= loop_way;
+      if (result_looked[e]) begin
+        request_way[e] <= result_way;
       end
       if (result_onehot[e] && !result_replay) begin
         request_targets[e] <= decide_targets;
@@ -659,18 +665,23 @@ module coucal_tracker
   // Find the eviction entries that are done
   always_comb begin
     for (int v = 0; v < EVICT_ENTRIES; v++) begin
-      evict_snoop_pending[v] = evict_valid[v] && (evict_targets[v] != '0);
+      evict_snoop_pending[v] = evict_valid[v] && (fresh_onehot[v] ? fresh_any : (evict_target_store[v] != '0));
       evict_ack_waiting[v] = evict_ack_count[v] != '0;
       evict_done[v] = evict_valid[v] && !evict_retiring[v] && !fresh_onehot[v] && !evict_ack_waiting[v] && !evict_snoop_pending[v] && !evict_write_due[v];
-      if (evict_valid[v]) begin
-        evict_free_after[v] = (evict_done[v] && !has_list[DEPTH+v]) || (transfer_grant && pop_list[DEPTH+v]);
-      end else begin
-        evict_free_after[v] = !evict_write[v];
-      end
+      evict_free_other[v] = evict_valid[v] && ((evict_done[v] && !has_list[DEPTH+v]) || (transfer_grant && pop_list[DEPTH+v]));
     end
-    fresh_targets = '0;
+  end
+
+  // Tell the next loop whether an entry is free
+  // An allocation takes only the lowest free entry, so the flag is formed without waiting for the late allocation.
+  assign evict_free_after = evict_free_other | (~evict_valid & (~evict_valid - EVICT_ENTRIES'(1))) | (~evict_valid & {EVICT_ENTRIES{!evict_alloc}});
+
+  // Show a fresh entry's targets and generation from the capture register
+  // The entry's own copies are written a cycle after the allocation, off the loop path.
+  always_comb begin
     for (int v = 0; v < EVICT_ENTRIES; v++) begin
-      fresh_targets = fresh_targets | ({CLUSTERS{fresh_onehot[v]}} & evict_targets[v]);
+      evict_targets[v] = fresh_onehot[v] ? fresh_sharers : evict_target_store[v];
+      evict_generation[v] = evict_generation_store[v] ^ fresh_onehot[v];
     end
   end
 
@@ -679,25 +690,23 @@ module coucal_tracker
     if (!rst_n) begin
       evict_valid <= '0;
       evict_retiring <= '0;
-      evict_generation <= '0;
+      evict_generation_store <= '0;
       evict_ack_count <= '0;
       evict_write_due <= '0;
-      fresh_valid <= 1'b0;
-      fresh_index <= '0;
+      fresh_onehot <= '0;
       evict_entry_free <= 1'b1;
     end else begin
-      fresh_valid <= evict_alloc;
-      fresh_index <= EVICT_ENTRY_BITS'(onehot_index(64'(evict_free_onehot)));
+      fresh_onehot <= evict_write;
       evict_entry_free <= evict_free_after != '0;
       for (int v = 0; v < EVICT_ENTRIES; v++) begin
         if (evict_write[v]) begin
           evict_valid[v] <= 1'b1;
-          evict_generation[v] <= !evict_generation[v];
         end
 
         // Load the acknowledgment count the cycle after allocation, off the loop path
         if (fresh_onehot[v]) begin
-          evict_ack_count[v] <= ACK_COUNT_BITS'($countones(fresh_targets));
+          evict_generation_store[v] <= !evict_generation_store[v];
+          evict_ack_count[v] <= ACK_COUNT_BITS'($countones(fresh_sharers));
         end
 
         if (mem_sent[DEPTH+v]) begin
@@ -729,12 +738,14 @@ module coucal_tracker
 
   // Record the back-invalidate targets and the cluster of a dirty answer
   always_ff @(posedge clk) begin
+    fresh_sharers <= evict_sharers;
+    fresh_any <= evict_sharers != '0;
     for (int v = 0; v < EVICT_ENTRIES; v++) begin
-      if (evict_write[v]) begin
-        evict_targets[v] <= evict_sharers;
+      if (fresh_onehot[v]) begin
+        evict_target_store[v] <= fresh_sharers;
       end
       if (snoop_clear && snoop_clear_list[DEPTH+v]) begin
-        evict_targets[v] <= snoop_clear_targets;
+        evict_target_store[v] <= snoop_clear_targets;
       end
       if (rsp_ack && rsp_dirty && rsp_evict_hit[v]) begin
         evict_write_cluster[v] <= rsp_responder;
