@@ -25,6 +25,7 @@ module coucal_ha_tb;
   int seed = 1;
   real period_ns = 1.176;
   int slice = 5;
+  int latency_bound = 8;
 
   // Clocks, resets and straps
   logic clk = 1'b0;
@@ -145,6 +146,8 @@ module coucal_ha_tb;
   longint core_release_cycle = 0;
   longint req_credit_cycles[$];
   longint rsp_credit_cycles[$];
+  int rsp_credit_offset = -1;
+  int req_credit_offset = -1;
 
   // Input credits held by the mesh stop
   int req_credits = 0;
@@ -162,6 +165,8 @@ module coucal_ha_tb;
   int credit_delay = 2;
   int late_credits[4];
   bit late_credit_release = 0;
+  bit surplus_credits = 0;
+  longint surplus_sent = 0;
   int expected_credit_errors = 0;
   longint channel_flits[6];
 
@@ -191,6 +196,7 @@ module coucal_ha_tb;
   int snoop_delay = 16;
   bit hold_eviction_acks = 0;
   int stale_sent = 0;
+  bit dirty_sharers = 0;
 
   // Cluster models
   byte cluster_state[CLUSTERS][MAX_LINES];
@@ -585,6 +591,10 @@ module coucal_ha_tb;
       st = cluster_state[c][li];
       dirty = cluster_dirty[c][li];
       version = cluster_data[c][li];
+
+      // Report an unmodified shared copy as dirty, which makes several dirty answers for one entry
+      if (dirty_sharers && st == CL_SHARED && (op == SNP_INVALIDATE || op == SNP_BACK_INVALIDATE))
+        dirty = 1;
       if (st == CL_INVALID)
         fail($sformatf("%s reaches cluster %0d, which does not hold line 0x%010h", snoop_name(op), c, line));
       else if ((op == SNP_SHARE || op == SNP_INVALIDATE_FORWARD) && st != CL_EXCLUSIVE)
@@ -1155,6 +1165,14 @@ module coucal_ha_tb;
           out_used[ch]--;
       end
     end
+    if (surplus_credits) begin
+      for (int ch = 0; ch < 4; ch++) begin
+        if (!pulse[ch] && out_used[ch] == 0) begin
+          pulse[ch] = 1'b1;
+          surplus_sent++;
+        end
+      end
+    end
     for (int k = 0; k < credit_due.size(); k++) begin
       int ch;
       ch = credit_due[k].channel;
@@ -1302,7 +1320,9 @@ module coucal_ha_tb;
   endfunction
 
   // Perform one register access on the ring
-  task automatic ring_access(bit write, int address, int wdata, output int rdata, output bit err);
+  // Frames for other slices may follow the request back to back, which the node must pass before it replies.
+  task automatic ring_access(bit write, int address, int wdata, output int rdata, output bit err,
+                             input int passing = 0);
     int waited;
     while (ring_busy)
       @(ring_cycle_done);
@@ -1312,6 +1332,8 @@ module coucal_ha_tb;
     ring_reply_count = 0;
     ring_reply_wait = 1;
     push_frame({2'b00, write, 5'(slice)}, 8'(address), wdata);
+    for (int k = 1; k <= passing; k++)
+      push_frame({2'b00, 1'b0, 5'((slice + k) % CLUSTERS)}, 8'h10, 32'hC0DE0000 | k);
     waited = 0;
     while (!ring_reply_done && !ring_aborted && !finished) begin
       @(ring_cycle_done);
@@ -1411,12 +1433,16 @@ module coucal_ha_tb;
   task automatic core_reset_release();
     @(cycle_done);
     #(period_ns / 4.0);
+    core_release_now();
+  endtask
+
+  function automatic void core_release_now();
     req_credit_cycles.delete();
     rsp_credit_cycles.delete();
     rst_n = 1'b1;
     core_reset_active = 1'b0;
     core_release_cycle = cycle;
-  endtask
+  endfunction
 
   // Bring both domains out of reset
   task automatic power_up();
@@ -1458,9 +1484,10 @@ module coucal_ha_tb;
       if (req_credit_cycles[IN_CREDITS - 1] - req_credit_cycles[0] != IN_CREDITS - 1)
         fail("the request credits after the sweep did not come one a cycle");
     end
-    $display("[bench] credits after reset: response from cycle +%0d, request from cycle +%0d",
-             rsp_credit_cycles.size() > 0 ? rsp_credit_cycles[0] - core_release_cycle : -1,
-             req_credit_cycles.size() > 0 ? req_credit_cycles[0] - core_release_cycle : -1);
+    rsp_credit_offset = rsp_credit_cycles.size() > 0 ? int'(rsp_credit_cycles[0] - core_release_cycle) : -1;
+    req_credit_offset = req_credit_cycles.size() > 0 ? int'(req_credit_cycles[0] - core_release_cycle) : -1;
+    $display("[bench] credits after reset: response from cycle +%0d, request from cycle +%0d", rsp_credit_offset,
+             req_credit_offset);
   endtask
 
   // Bring the slice up and check its identity
@@ -1748,6 +1775,41 @@ module coucal_ha_tb;
       wait_idle();
     end
 
+    // Evict of a line that its requester does not hold, then a miss into the same full share
+    // The evict misses and must hold no way, and the miss that follows one to four cycles later must take the one
+    // line that no read-unique in flight holds.
+    $display("[bench] conflict: evict of an absent line followed by a miss of its set");
+    for (int gap = 1; gap <= 4; gap++) begin
+      int bank;
+      int set;
+      int lines[6];
+      bit seen;
+      bank = gap % 2;
+      set = 169 + gap;
+      for (int k = 0; k < 6; k++)
+        lines[k] = home(bank, set, k);
+      for (int k = 0; k < 4; k++)
+        void'(request_line(k, OP_READ_SHARED, lines[k]));
+      wait_idle();
+      hold_fill = 1;
+      for (int k = 1; k < 4; k++)
+        void'(request_line(4 + k, OP_READ_UNIQUE, lines[k]));
+      wait_cycles(60);
+      void'(request_line(12, OP_EVICT, lines[4], 1));
+      wait_cycles(gap);
+      void'(request_line(13, OP_READ_SHARED, lines[5]));
+      seen = 0;
+      for (int t = 0; t < 200 && !seen; t++) begin
+        wait_cycles(1);
+        seen = model.evicting[lines[0]];
+      end
+      if (!seen)
+        fail($sformatf("bank %0d set %0d: the miss behind an evict of an absent line did not take the only free victim",
+                       bank, set));
+      hold_fill = 0;
+      wait_idle();
+    end
+
     // Request for a victim while its back-invalidate waits
     $display("[bench] conflict: request deferred behind a back-invalidate");
     for (int k = 0; k < 4; k++)
@@ -1954,8 +2016,74 @@ module coucal_ha_tb;
     test_handover();
     test_busy_invalid_way();
     test_held_ways();
+    test_ack_counts();
     check_counters(0, 0, 0, 0, 0, 0);
     finish_checks();
+  endtask
+
+  // Acknowledgment counts of every eviction entry and of request entries for sharer groups of many sizes
+  // Each eviction entry counts its victim's sharers on its own, so every group is taken as the victim's sharers in
+  // all eight entries at once. The groups give every aligned block of 2, 4, 8 and 16 clusters each bit of its
+  // count both set and clear. An entry that counts one acknowledgment too few retires before the last one, which is
+  // then dropped and counted, and one that counts too many never retires.
+  task automatic test_ack_counts();
+    logic [23:0] groups[7];
+    groups = '{24'hFFFFFF, 24'h555555, 24'h111111, 24'h010101, 24'h777777, 24'h7F7F7F, 24'h000001};
+    foreach (groups[g]) begin
+      int sets[EVICTION_ENTRIES];
+      int outsider;
+      $display("[bench] victims: acknowledgment counts of sharer group 0x%06h in every eviction entry", groups[g]);
+      outsider = -1;
+      for (int c = CLUSTERS - 1; c >= 0; c--) begin
+        if (!groups[g][c])
+          outsider = c;
+      end
+
+      // Fill the CPU share of eight sets with lines of the group, then miss into each with the answers held
+      // Sets 160 to 163 and 170 still hold lines of the earlier cases, so the sets run from 129 to 159 and 171 on.
+      // Cluster 0, a member of every group, reads each line first, so every line is installed in the CPU share.
+      for (int v = 0; v < EVICTION_ENTRIES; v++)
+        sets[v] = EVICTION_ENTRIES * g + v < 31 ? 129 + EVICTION_ENTRIES * g + v : 140 + EVICTION_ENTRIES * g + v;
+      for (int c = 0; c < CLUSTERS; c++) begin
+        if (groups[g][c]) begin
+          for (int v = 0; v < EVICTION_ENTRIES; v++)
+            for (int w = 0; w < 4; w++)
+              void'(request_line(c, OP_READ_SHARED, home(v % 2, sets[v], w)));
+        end
+      end
+      wait_idle();
+      hold_eviction_acks = 1;
+      for (int v = 0; v < EVICTION_ENTRIES; v++)
+        void'(request_line(8 + v, OP_READ_SHARED, home(v % 2, sets[v], 4)));
+      wait_cycles(300);
+      if (model.active_evictions != EVICTION_ENTRIES)
+        fail($sformatf("%0d of %0d misses into full shares hold a victim", model.active_evictions, EVICTION_ENTRIES));
+
+      // Defer a read of each victim behind its eviction entry, then release the answers
+      if (outsider >= 0) begin
+        for (int li = 0; li < model.line_count; li++) begin
+          if (model.evicting[li])
+            void'(request_line(outsider, OP_READ_SHARED, li));
+        end
+      end
+      wait_cycles(50);
+      hold_eviction_acks = 0;
+      wait_idle();
+
+      // Read a line of the group unique in each set, which snoops every other member
+      for (int v = 0; v < EVICTION_ENTRIES; v++) begin
+        for (int w = 0; w < 4; w++) begin
+          int li;
+          li = home(v % 2, sets[v], w);
+          if (model.state[li] != DIR_INVALID) begin
+            void'(request_line(outsider >= 0 ? outsider : 0, OP_READ_UNIQUE, li));
+            break;
+          end
+        end
+      end
+      wait_idle();
+      expect_read(REG_DROPPED_RESPONSES, 0);
+    end
   endtask
 
   // Miss into a share whose only invalid way belongs to an evict still in flight
@@ -2279,9 +2407,46 @@ module coucal_ha_tb;
     wait_cycles(100);
     credit_hold[CH_SNOOP] = 0;
     wait_idle();
+    test_dirty_answers();
     test_round_robin();
     check_counters(0, 0, 0, 0, 0, 0);
     finish_checks();
+  endtask
+
+  // Several dirty answers for one entry while its memory writes are withheld
+  // Each sharer answers a snoop-invalidate or back-invalidate as dirty, so an entry gets a second dirty
+  // acknowledgment before its first write has left. That answer must wait at the head of the response buffer with
+  // the answers behind it, none dropped, and every write must still leave before the entry's completion.
+  task automatic test_dirty_answers();
+    for (int round = 0; round < 3; round++) begin
+      int bank;
+      int victim_set;
+      $display("[bench] credits: dirty answers of every sharer with the memory channel withheld, round %0d", round);
+
+      // Give four lines three sharers each and fill a CPU share with lines of two sharers
+      for (int k = 0; k < 4; k++)
+        share_line(home(k % 2, 110 + 4 * round + k, 0), 3 * k + round, 3);
+      bank = round % 2;
+      victim_set = 130 + round;
+      for (int w = 0; w < 4; w++)
+        share_line(home(bank, victim_set, w), 4 * w + round, 2);
+
+      // Withhold the memory channel, then read every shared line unique and miss into the full share
+      credit_hold[CH_MEMORY] = 1;
+      dirty_sharers = 1;
+      for (int k = 0; k < 4; k++)
+        void'(request_line(16 + k, OP_READ_UNIQUE, home(k % 2, 110 + 4 * round + k, 0)));
+      void'(request_line(11, OP_READ_SHARED, home(bank, victim_set, 4)));
+      wait_cycles(300);
+      if (rsp_credits == IN_CREDITS)
+        fail("every response credit came back while second dirty answers waited for their entries' memory writes");
+      if (model.writes.size() < 8)
+        fail($sformatf("only %0d memory writes are owed after the dirty answers, expected at least 8",
+                       model.writes.size()));
+      credit_hold[CH_MEMORY] = 0;
+      wait_idle();
+      dirty_sharers = 0;
+    end
   endtask
 
   // Entry named by the memory read of a line's request
@@ -2565,6 +2730,7 @@ module coucal_ha_tb;
     string parity_name[2];
     parity_name = '{"even", "odd"};
     worst = 0;
+    $display("[bench] latency: bound %0d cycles from the request flit to the first output flit", latency_bound);
     for (int parity = 0; parity < 2; parity++) begin
       for (int bank = 0; bank < 2; bank++) begin
         int set;
@@ -2621,9 +2787,10 @@ module coucal_ha_tb;
       for (int t = 0; t < 200 && !model.requests[id].started; t++)
         wait_cycles(1);
       latency = int'(model.requests[id].start_cycle - model.requests[id].arrival);
-      if (!model.requests[id].started || latency > 8 || latency < 7)
-        fail($sformatf("latency of the miss with a victim behind %0d waiting misses is %0d cycles, expected 7 or 8", i,
-                       model.requests[id].started ? latency : -1));
+      if (!model.requests[id].started)
+        fail($sformatf("the miss with a victim behind %0d waiting misses sent nothing within 200 cycles", i));
+      else
+        check_latency($sformatf("miss with a victim behind %0d waiting misses", i), latency);
       if (model.requests[id].started && latency > worst)
         worst = latency;
     end
@@ -2634,6 +2801,14 @@ module coucal_ha_tb;
       hold_line_fill(measured[k], 0);
     wait_idle();
   endtask
+
+  // Compare one latency with the bound and with the 7 cycles of a lookup that takes its read slot at once
+  function automatic void check_latency(string what, int latency);
+    if (latency > latency_bound)
+      fail($sformatf("latency of the %s is %0d cycles, above the bound of %0d", what, latency, latency_bound));
+    else if (latency < 7)
+      fail($sformatf("latency of the %s is %0d cycles, below the 7 cycles of the pipeline", what, latency));
+  endfunction
 
   task automatic measure_latency(int c, int op, int li, string what, inout int worst, input int parity,
                                  input bit force_request = 0);
@@ -2648,8 +2823,7 @@ module coucal_ha_tb;
     wait_idle();
     latency = int'(model.requests[id].start_cycle - model.requests[id].arrival);
     $display("[bench] latency: %s %0d cycles", what, latency);
-    if (latency > 8 || latency < 7)
-      fail($sformatf("latency of the %s case is %0d cycles, expected 7 or 8", what, latency));
+    check_latency($sformatf("%s case", what), latency);
     if (latency > worst)
       worst = latency;
   endtask
@@ -2729,6 +2903,17 @@ module coucal_ha_tb;
     ring_pass({2'b11, 1'b1, 5'(slice)}, 8'h08, 32'h0);
     ring_pass({2'b10, 1'b0, 5'((slice + 1) % 32)}, 8'h00, 32'hFFFFFFFF);
 
+    // A reply waits while frames for other slices pass back to back
+    begin
+      int passed_before;
+      passed_before = ring_passed;
+      ring_access(0, REG_WAY_MASK, 0, value, err, 4);
+      if (err || value != 32'hF0)
+        fail($sformatf("WAY_MASK read behind passing frames gives 0x%08h, error %0b, expected 0xF0", value, err));
+      if (ring_passed != passed_before + 4)
+        fail($sformatf("%0d of 4 frames that followed a request were passed on", ring_passed - passed_before));
+    end
+
     // A frame arriving while the node sends its reply is dropped
     begin
       while (ring_busy)
@@ -2794,6 +2979,25 @@ module coucal_ha_tb;
     expect_write(REG_ERR_STATUS, 32'h18, 0, 0);
     expect_write(REG_LOOKUPS, 0, 0, 0);
     lookups_base = model.lookups;
+
+    // Count surplus credits on every channel up to the limit of the credit error counter, then past it
+    $display("[bench] ring: surplus credits on every idle channel until the credit error count saturates");
+    surplus_sent = 0;
+    surplus_credits = 1;
+    while (surplus_sent < 65520)
+      wait_cycles(1);
+    surplus_credits = 0;
+    wait_cycles(4);
+    expect_read(REG_CREDIT_ERRORS, int'(surplus_sent));
+    surplus_credits = 1;
+    while (surplus_sent < 65560)
+      wait_cycles(1);
+    surplus_credits = 0;
+    wait_cycles(4);
+    expect_read(REG_CREDIT_ERRORS, 32'hFFFF);
+    expect_read(REG_ERR_STATUS, 32'h08);
+    expect_write(REG_CREDIT_ERRORS, 1, 0, 0);
+    expect_write(REG_ERR_STATUS, 32'h08, 0, 0);
     if (model.evictions_seen != 0)
       fail($sformatf("%0d victims were taken in sets that always had a free way in the share", model.evictions_seen));
     finish_checks();
@@ -2936,7 +3140,70 @@ module coucal_ha_tb;
       fail("no late output credit reached a full counter, so the credit case did not run");
     $display("[bench] core reset: %0d late responses dropped, %0d late credits counted", stale_sent,
              expected_credit_errors);
+    test_reset_releases();
     finish_checks();
+  endtask
+
+  // Reset an idle core together with the clusters' coherent state
+  task automatic quiet_core_reset();
+    wait_idle();
+    core_reset_assert();
+    model.core_reset();
+    lookups_base = model.lookups;
+    clear_clusters();
+    for (int li = 0; li < MAX_LINES; li++)
+      golden[li] = memory_data[li];
+    expected_epoch = (expected_epoch + 1) % 4;
+    wait_cycles(40);
+  endtask
+
+  // Core resets of an idle slice, one released in test mode and two released as a ring access arrives
+  task automatic test_reset_releases();
+    int normal_rsp;
+    int normal_req;
+    int value;
+    bit err;
+    normal_rsp = rsp_credit_offset;
+    normal_req = req_credit_offset;
+
+    // Release in test mode, where the pin reaches the core without the synchronizer's two cycles
+    $display("[bench] core reset: released in test mode");
+    quiet_core_reset();
+    test_mode = 1'b1;
+    core_reset_release();
+    check_reset_credits();
+    test_mode = 1'b0;
+    if (rsp_credit_offset != normal_rsp - 2 || req_credit_offset != normal_req - 2)
+      fail($sformatf("credits after a release in test mode start at +%0d and +%0d, expected two cycles before +%0d and +%0d",
+                     rsp_credit_offset, req_credit_offset, normal_rsp, normal_req));
+    expect_read(REG_STATUS, 1 | (expected_epoch << 1));
+
+    // Release the core as a ring access arrives, at two times one ring cycle apart
+    // The header is sampled 15 ns after this ring cycle ends, and the node enters its access state five ring edges
+    // later. A release 3.5 core cycles before that edge leaves the node's synchronizer showing the core in reset, so
+    // the access must end with the error flag. A release one ring cycle earlier shows the core out of reset together
+    // with the acknowledge that the core raises after its reset, so the node must let that fall before it raises
+    // its request, and the access reads STATUS.
+    for (int early = 0; early < 2; early++) begin
+      $display("[bench] core reset: released before ring edge %0d of a ring access", early ? 4 : 5);
+      quiet_core_reset();
+      @(ring_cycle_done);
+      fork
+        ring_access(0, REG_STATUS, 0, value, err);
+        begin
+          #((early ? 55.0 : 65.0) - 3.5 * period_ns);
+          core_release_now();
+        end
+      join
+      if (!early && !err)
+        fail($sformatf("a ring access that started before the node saw the core leave its reset replies 0x%08h without the error flag",
+                       value));
+      if (early && (err || value != (expected_epoch << 1)))
+        fail($sformatf("STATUS read as the core leaves its reset gives 0x%08h, error %0b, expected 0x%08h", value,
+                       err, expected_epoch << 1));
+      check_reset_credits();
+    end
+    check_counters(0, 0, 0, 0, 0, 0);
   endtask
 
   // Ring reset alone in mid-traffic
@@ -3139,6 +3406,7 @@ module coucal_ha_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("slice=%d", slice));
     void'($value$plusargs("trace_line=%h", trace_line));
+    void'($value$plusargs("latency_bound=%d", latency_bound));
     trace_set = $test$plusargs("trace_set");
     if (slice < 0 || slice > 23)
       slice = 5;
