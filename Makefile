@@ -26,6 +26,11 @@ mutants:
 coverage:
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_DEFINES) --only coverage --out build/signoff/coverage-$(REVISION)
 
+# Rebuild to GDS and run the sign-off command and the own target checks
+# RECORD=1 records the run's figures in runs/signoff.csv.
+signoff:
+	bash scripts/signoff.sh
+
 # Check the protocol models (outside CI)
 model:
 	bash protocol/run_models.sh

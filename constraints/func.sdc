@@ -21,12 +21,14 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x128 */fa
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x128 */fakeram7_128x64}]
 
 # Test controls
-# Functional mode holds scan enable and test mode low. The placement flow
-# reads this file with TEST_PORTS_FREE set and leaves both free, so that the
-# shift paths and the reset bypass are repaired as well.
+# Functional mode holds scan enable and test mode low. The flow reads this
+# file with TEST_PORTS_FREE set and leaves scan enable free, so that the shift
+# paths get hold repair as well. Test mode stays low there too: with it free,
+# the reset bypass joins rst_n to cl_req_ready through logic, a path that
+# exists only in test mode at the shift clock and that no core period meets.
+set_case_analysis 0 [get_ports test_mode]
 if {![info exists ::env(TEST_PORTS_FREE)]} {
   set_case_analysis 0 [get_ports scan_en]
-  set_case_analysis 0 [get_ports test_mode]
 }
 
 # Port drivers and loads
@@ -62,14 +64,16 @@ set_output_delay {*}$ring -min 0 [get_ports {cfg_out_data[*] cfg_out_frame}]
 # Scan and test ports
 # The scan ports are quiet in this mode and keep the cluster budget, so that
 # no scan path is left unconstrained. Chain 8 is in the ring domain. Scan
-# enable and test mode are static within a mode, so where the flow leaves
-# them free they count from the clock edge.
+# enable is static within a mode, so where the flow leaves it free it counts
+# from the clock edge.
 if {[info exists ::env(TEST_PORTS_FREE)]} {
-  set_input_delay {*}$core 0 [get_ports {scan_en test_mode}]
+  set_input_delay {*}$core 0 [get_ports scan_en]
 } else {
-  set_input_delay {*}$core -max 590 [get_ports {scan_en test_mode}]
-  set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode}]
+  set_input_delay {*}$core -max 590 [get_ports scan_en]
+  set_input_delay {*}$core -min 0 [get_ports scan_en]
 }
+set_input_delay {*}$core -max 590 [get_ports test_mode]
+set_input_delay {*}$core -min 0 [get_ports test_mode]
 set_input_delay {*}$core -max 590 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set_input_delay {*}$core -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set_output_delay {*}$core -max 590 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]

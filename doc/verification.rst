@@ -61,21 +61,21 @@ The runs are listed in ``tb/runs.txt``, one plusargs line each. Each run uses an
    * - ``workload``
      - The sustained workload below. Prints the throughput figure and the occupancy of every channel, then drains and compares the counters.
    * - ``conflict``
-     - Bursts of all 24 clusters on three lines checking per-line order, bad requests (opcode 3, requesters 24 and 31), a read-shared by a sharer and reads by the owner, a victim line requested in the cycle before or after the evicting miss (review R1), two and three misses to one full set accepted back to back (review S1), and requests deferred behind a held back-invalidate.
+     - Bursts of all 24 clusters on three lines checking per-line order, bad requests (opcode 3, requesters 24 and 31), a read-shared by a sharer and reads by the owner, a victim line requested in the cycle before or after the evicting miss (review R1), two and three misses to one full set accepted back to back (review S1), and requests deferred behind a held back-invalidate. An evict of a line that its requester does not hold, followed 1 to 4 cycles later by a miss into the same full share, must let the miss take the only free victim.
    * - ``victims``
-     - First, four CPU and four GPU lines in every way of sets 0 and 255 and of each set that differs from them in one set bit, in both banks. A read-unique from another cluster then proves that every line is still held, because it must snoop the sharer, and evicts empty the sets again. Then misses into full sets under way masks 0xF0, 0x01 and 0xFE with CPU and GPU requesters. All 8 eviction entries held by slow answers while 12 misses need valid victims (review R2, the run checks that exactly 8 are in progress). The tracker filled with held fills while eviction entries hold deferred lists (review S4). A new request meeting an eviction entry's hand-over with two request entries free, which must wait in the ingress buffer (its credit stays out) until a request entry is freed. A miss into a full share while an evict of the same share, whose completion is held back, has already emptied a way: the miss must take that way and no victim. In each bank, a miss into a full share whose other three lines are held by read-uniques waiting for their fills, once for each of the four lines, must take the one line not held. A miss into a share filled by misses that wait for their fills must take no victim until the fills return.
+     - First, four CPU and four GPU lines in every way of sets 0 and 255 and of each set that differs from them in one set bit, in both banks. A read-unique from another cluster then proves that every line is still held, because it must snoop the sharer, and evicts empty the sets again. Then misses into full sets under way masks 0xF0, 0x01 and 0xFE with CPU and GPU requesters. All 8 eviction entries held by slow answers while 12 misses need valid victims (review R2, the run checks that exactly 8 are in progress). The tracker filled with held fills while eviction entries hold deferred lists (review S4). A new request meeting an eviction entry's hand-over with two request entries free, which must wait in the ingress buffer (its credit stays out) until a request entry is freed. A miss into a full share while an evict of the same share, whose completion is held back, has already emptied a way: the miss must take that way and no victim. In each bank, a miss into a full share whose other three lines are held by read-uniques waiting for their fills, once for each of the four lines, must take the one line not held. A miss into a share filled by misses that wait for their fills must take no victim until the fills return. Seven sharer patterns (all 24 clusters down to one) are loaded into all eight eviction entries at once and followed by a read-unique, and no response may be dropped.
    * - ``ecc``
      - ``ECC_INJECT`` mode 3 refused, one-bit errors at bits 0, 5, 30, 60 and 63 corrected and counted, two-bit errors (including bits 63 and 0) counted with the line lost, an injected update read in consecutive read slots of its bank (review R6), and errors in two consecutive writes of one set. In each bank, a one-bit and a two-bit error in the update of each of the eight lines of a full set, found by the next lookup of the set, give eight counts each. Later read-uniques prove that no update was lost, that each corrected line kept its sharers and that each line with a two-bit error is gone.
    * - ``credits``
-     - Each output channel, then all four, withheld for 400 cycles under traffic. Snoop credits withheld during a read-unique to a line shared by all 24 clusters and four more entries with snoops (review R3). Then the round-robin rounds below on the memory, completion and snoop channels.
+     - Each output channel, then all four, withheld for 400 cycles under traffic. Snoop credits withheld during a read-unique to a line shared by all 24 clusters and four more entries with snoops (review R3). Three rounds with the memory channel withheld in which every sharer answers a snoop-invalidate or back-invalidate as dirty, so that a second dirty answer waits at the response buffer's head: every write must leave before the completion, and the response credits must stay out while an answer waits. Then the round-robin rounds below on the memory, completion and snoop channels.
    * - ``selector``
      - About 1,000 cluster-port requests, including physical addresses 0 and 0xFFF_FFFF_FFFF and every residue modulo 24, with back-pressure from a withheld routed channel.
    * - ``latency``
      - Single lookups on an idle slice in both banks and both cycle parities: miss, shared hit, read-unique with snoop-invalidate, snoop-share, evict, owner's read and miss with a victim. Each must reach its first output in 7 or 8 cycles. Then a miss with a victim into each request entry that a take can reach: each miss keeps its entry by a held fill, so the next one takes the entry above it.
    * - ``ring``
-     - Every register and its reset value, way-mask writes of 0x00 and 0xFF refused with the error flag while traffic continues (review R8), twelve bad addresses, frames for other slices and reply frames passed through, a frame dropped while the node sends a reply, dropped responses (one with a wrong generation while its entry waits), surplus credits and bad requests counted, ``ERR_STATUS`` cleared by writing ones.
+     - Every register and its reset value, way-mask writes of 0x00 and 0xFF refused with the error flag while traffic continues (review R8), twelve bad addresses, frames for other slices and reply frames passed through, a frame dropped while the node sends a reply, dropped responses (one with a wrong generation while its entry waits), surplus credits and bad requests counted, ``ERR_STATUS`` cleared by writing ones. A read followed back to back by four frames for other slices must pass all four on and reply correctly, and surplus credits on all four channels must drive ``CREDIT_ERRORS`` to 65,520 and then hold it at 0xFFFF.
    * - ``core_reset``
-     - ``rst_n`` pulsed alone in mid-traffic with slow fills and answers (review R7). Checks quiet ports in reset, ring accesses answered with the error flag, an access on every port as soon as it allows, late responses dropped and counted, late fills whose entry and generation match a new allocation dropped by the epoch (review S6), and late output credits counted as credit errors.
+     - ``rst_n`` pulsed alone in mid-traffic with slow fills and answers (review R7). Checks quiet ports in reset, ring accesses answered with the error flag, an access on every port as soon as it allows, late responses dropped and counted, late fills whose entry and generation match a new allocation dropped by the epoch (review S6), and late output credits counted as credit errors. An idle core reset released in ``test_mode`` must return its credits exactly 2 cycles earlier than a normal release, and two core reset releases timed against a ring access check both outcomes: released before ring edge 5 the access replies with the error flag, before edge 4 it reads ``STATUS``.
    * - ``ring_reset``
      - ``ring_rst_n`` pulsed three times during a read under traffic. The read gets no reply, the next access is sent in the first ring cycle after the reset synchronizer releases, and the core registers keep their values.
    * - ``ordering``
@@ -118,21 +118,21 @@ The run fails when the figure is below 0.85.
    * - Figure
      - Value
    * - lookups per cycle
-     - 0.870
+     - 0.898
    * - request in
-     - 0.870 flits per cycle
+     - 0.898 flits per cycle
    * - response in
-     - 0.917
+     - 0.884
    * - snoop out
-     - 0.428
+     - 0.383
    * - memory out
-     - 0.553
+     - 0.570
    * - completion out
-     - 0.870
+     - 0.898
    * - routed request out
-     - 0.199
+     - 0.209
 
-Note that the response channel is the busiest, at about 1.05 flits per lookup, because the 30% evicts must be balanced by invalidations of other copies.
+Note that the response channel carries about 0.98 flits per lookup, close to the request and completion channels, because the 30% evicts must be balanced by invalidations of other copies.
 
 Results
 -------
@@ -142,45 +142,58 @@ Results
 
    * - Run
      - Result
+     - Core cycles
      - Simulation time
    * - ``workload``
-     - pass, 0.870 lookups per cycle
-     - 2.1 s
+     - pass, 0.898 lookups per cycle
+     - 35,946
+     - 1.8 s
    * - ``conflict``
      - pass
-     - 0.4 s
+     - 15,954
+     - 0.5 s
    * - ``victims``
      - pass
-     - 0.9 s
+     - 54,296
+     - 1.1 s
    * - ``ecc``
      - pass
-     - 1.2 s
+     - 35,725
+     - 1.4 s
    * - ``credits``
      - pass
-     - 0.4 s
+     - 14,560
+     - 0.5 s
    * - ``selector``
      - pass
+     - 2,528
      - 0.1 s
    * - ``latency``
      - pass, 7 or 8 cycles in every case
+     - 4,026
      - 0.2 s
    * - ``ring``
      - pass
-     - 0.6 s
+     - 30,011
+     - 1.1 s
    * - ``core_reset``
      - pass
-     - 0.4 s
+     - 10,283
+     - 0.5 s
    * - ``ring_reset``
      - pass
+     - 5,232
      - 0.3 s
    * - ``ordering``
      - pass
-     - 0.3 s
+     - 12,145
+     - 0.5 s
    * - ``random``
      - pass
+     - 8,505
      - 0.4 s
 
-The workload figure depends on the tracker depth. It was 0.930 with 48 entries and is 0.870 with 36. A build with 32 entries gave 0.847 and failed the run. When an evict has emptied the only free way of the share while its entry is still in the tracker, the slice must use that invalid way, and the last case of ``victims`` checks it.
+The workload figure depends on the tracker depth. It was 0.930 with 48 entries and is 0.898 with 36. A build with 32 entries gave 0.847 and failed the run. When an evict has emptied the only free way of the share while its entry is still in the tracker, the slice must use that invalid way, and the last case of ``victims`` checks it.
 
 Running a test by hand
 ----------------------
@@ -221,8 +234,10 @@ Then run one line of ``tb/runs.txt``:
      - print every request, flit and cluster event of one line address
    * - ``+trace_set``
      - with ``+trace_line``, trace every line of that line's bank and set
+   * - ``+latency_bound=N``
+     - the latency run's bound in cycles, 8 by default
 
-All twelve runs take about 7 s of simulation together on this machine, and the build about 3 minutes. A run passes when its last line is ``BENCH PASS``.
+All twelve runs take about 8.4 s of simulation together on this machine, and the build about 3 minutes. A run passes when its last line is ``BENCH PASS``.
 
 The checks were seen to fail: with a wrapper that corrupts one port at a time (snoop completion count, a lost completion, a forward cluster, a write's data cluster, response epochs, ``cl_req_ready`` forced high, a surplus request credit, the ring error flag, the routed destination, a read's entry number, doubled snoop credits), each of the twelve faults made its run fail, and the run without a fault passed. The snoop round fails with the snoop round-robin mask's bit 15 stuck at 1 (a sign-off mutant, caught in the ``credits`` run). The completion round fails with a completion mask that passes over entries 16 to 23 after a grant below them, built by hand, but the sign-off mutant that inverts one group term of the same priority finder still survives, because it changes the order only in a pointer state that the round does not reach.
 
@@ -248,4 +263,5 @@ Not checked
 * The exact victim way and the not-recently-used order, and whether a victim was taken while a removal of the same set raced it: when an evict empties a way in the same set as a concurrent miss, either outcome is accepted.
 * The reply timing of the ring node beyond its order, and the exact cycle of a core or ring reset release inside the synchronizers.
 * B0 read combining. The bench reads ``ID`` and fails on any revision other than A0.
-* Scan shift and ``test_mode``, which stay low.
+* Scan shift, which ``scripts/scan_shift.py`` checks on the netlist instead. ``test_mode`` is raised only for one idle core reset release in ``core_reset``.
+* Two dirty answers for one entry come only from clusters that report an unmodified copy as dirty, which the cluster obligations rule out. The ``credits`` run sends them anyway to reach the response buffer's hold, and checks what the interface requires.

@@ -18,9 +18,11 @@ export VERILOG_DEFINES    = -D COUCAL_READ_COMBINE
 endif
 
 # Logic maps to LVT. RVT is loaded for the clock-gate cells that the RTL
-# instantiates, and make.mk bars its logic cells.
+# instantiates, and make.mk bars its logic cells. SLVT is loaded for the clock
+# tree alone: make.mk bars it everywhere, and post_cts.tcl moves the tree's
+# buffers and gates onto it.
 export CORNER         = WC
-export ASAP7_USE_VT   = LVT RVT
+export ASAP7_USE_VT   = LVT RVT SLVT
 export ADDER_MAP_FILE =
 # FSM extraction is left out: it ran for more than 20 minutes on the bank
 # and tracker state without ending, and the RTL's encodings are kept.
@@ -46,14 +48,12 @@ export COUCAL_FUNC_SDC = $(SDC_FILE)
 export TEST_PORTS_FREE = 1
 
 # Floorplan
-# A0 derives the outline from its synthesized area at 51% utilization. B0
-# keeps that outline, which the A0 floorplan writes to outline.mk, and lands
-# near 55% in it.
+# floorplan.tcl derives an outline from the synthesized area at the target
+# utilization when none is given. The outline that A0 gave is frozen with the
+# RTL in outline.mk, so both revisions share it and B0 lands near 55% in it.
 export UTILIZATION_TARGET = $(if $(filter b0,$(REVISION)),55,51)
 export OUTLINE_ASPECT     = 1.5
-ifeq ($(REVISION),b0)
-include $(OUTLINE_FILE)
-endif
+include $(COUCAL_ROOT)/flow/outline.mk
 export PRE_FLOORPLAN_TCL   = $(COUCAL_ROOT)/flow/scripts/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(COUCAL_ROOT)/flow/scripts/floorplan.tcl
 export POST_FLOORPLAN_TCL  = $(COUCAL_ROOT)/flow/scripts/scan_replace.tcl
@@ -66,8 +66,24 @@ export PLACE_DENSITY         = 0.62
 export POST_GLOBAL_PLACE_TCL = $(COUCAL_ROOT)/flow/scripts/scan_stitch.tcl
 
 # Clock tree
+# pre_cts.tcl buffers the clock at its pin, splits the large clock gates and
+# takes the SRAM clock pins off the tree; post_cts.tcl hangs those on the
+# register tree and repairs timing.
+export PRE_CTS_TCL            = $(COUCAL_ROOT)/flow/scripts/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(COUCAL_ROOT)/flow/scripts/post_cts.tcl
+export CLOCK_WIRE_LAYER       = M5
+export CLOCK_INPUT_CELL       = BUFx24_ASAP7_75t_L
+export CLOCK_GATE_CELL        = ICGx4DC_ASAP7_75t_L
+export CLOCK_GATE_SINKS       = 36
+export CLOCK_MACRO_REACH      = 30
+# The arguments replace the flow's defaults, so those are repeated.
+export CTS_ARGS               = -sink_clustering_enable -balance_levels -repair_clock_nets \
+                                -root_buf BUFx24_ASAP7_75t_L \
+                                -buf_list "BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L"
+export CLOCK_INSERTION_LIMIT  = 350
+export CLOCK_SKEW_LIMIT       = 80
+export SLVT_SHARE_LIMIT       = 28
 # Hold inside a block reads a few ps worse in flat timing than alone.
 export HOLD_SLACK_MARGIN      = 10
 
@@ -76,5 +92,11 @@ export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 export MIN_CLK_ROUTING_LAYER = M4
 
+# Final report and GDS
+export PRE_FINAL_REPORT_TCL = $(COUCAL_ROOT)/flow/scripts/upper_mesh_rc.tcl
+# The SRAM views have no layout, so their cells stay empty in the GDS.
+export GDS_ALLOW_EMPTY      = fakeram.*
+
 # Run time
 export NUM_CORES = 4
+export SKIP_REPORT_METRICS = 1

@@ -17,20 +17,17 @@ FLOW_LOGS    = $(FLOW_WORK)/logs/asap7/coucal_ha/$(REVISION)
 # barred because it has no scan twin, and the ICG cells are allowed so that
 # the clock-gate instances of the RTL keep their cells. RVT is loaded only for
 # those ICGs: ABC breaks the tie between equal-area LVT and RVT cells towards
-# RVT, which put two thirds of the logic on the slower flavour.
+# RVT, which put two thirds of the logic on the slower flavour. SLVT is barred
+# too, and only the clock tree is moved onto it after it is built.
 FLOW_RVT_LOGIC = A B C D F H INV M N O S T X
-FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* $(addsuffix *_ASAP7_75t_R,$(FLOW_RVT_LOGIC))
-
-# B0 keeps the outline that A0 derived from its synthesized area.
-FLOW_OUTLINE = $(FLOW_BUILD)/a0/results/asap7/coucal_ha/a0/outline.mk
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* $(addsuffix *_ASAP7_75t_R,$(FLOW_RVT_LOGIC)) *_ASAP7_75t_SL
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(COUCAL_FLOW)/config.mk \
        WORK_HOME=$(FLOW_WORK) \
        REVISION=$(REVISION) \
        VERILOG_FILES="$(abspath $(RTL_FILES))" \
-       DONT_USE_CELLS="$(FLOW_DONT_USE)" \
-       $(if $(filter b0,$(REVISION)),OUTLINE_FILE=$(abspath $(FLOW_OUTLINE)))
+       DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
 FLOW_SCRIPTS = $(COUCAL_FLOW)/scripts
 
@@ -50,7 +47,7 @@ $(FLOW_RESULTS)/1_synth.odb: $(RTL_FILES) $(COUCAL_FLOW)/config.mk $(COUCAL_TOP)
 # Floorplan, scan flops, taps and power grid
 $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(COUCAL_FLOW)/config.mk \
     $(FLOW_SCRIPTS)/floorplan.tcl $(FLOW_SCRIPTS)/scan_replace.tcl $(FLOW_SCRIPTS)/pdn.tcl \
-    $(if $(filter b0,$(REVISION)),$(FLOW_OUTLINE))
+    $(COUCAL_FLOW)/outline.mk
 	$(ORFS) do-floorplan
 
 # Global placement, scan stitching and the placement checks
@@ -78,7 +75,8 @@ check-floorplan: $(FLOW_RESULTS)/3_3_place_gp.odb
 	$(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
 
 # The floorplan check must reject a bad case: a turned macro, the clock pin
-# on the wrong edge and signal routing allowed on M8
+# on the wrong edge, signal routing allowed on M8, a square die and one pin
+# moved along its edge
 check-floorplan-selftest: $(FLOW_RESULTS)/3_3_place_gp.odb
 	$(ORFS) run RUN_SCRIPT=$(COUCAL_TOP)/tests/cases/floorplan_bad.tcl RUN_LOG_NAME_STEM=selftest_bad_case
 	! $(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/check_floorplan.tcl RUN_LOG_NAME_STEM=selftest_check \
@@ -86,4 +84,100 @@ check-floorplan-selftest: $(FLOW_RESULTS)/3_3_place_gp.odb
 	grep -q "^FAIL: u_bank0.u_sram0.u_macro (MY) and u_bank0.u_sram1.u_macro (MY)" $(FLOW_LOGS)/selftest_check.log
 	grep -q "^FAIL: port clk at the southwest corner" $(FLOW_LOGS)/selftest_check.log
 	grep -q "^FAIL: signal routing on M2 to M8" $(FLOW_LOGS)/selftest_check.log
+	grep -q "^FAIL: outline die" $(FLOW_LOGS)/selftest_check.log
+	grep -q "^FAIL: pin order of" $(FLOW_LOGS)/selftest_check.log
+	grep -q "^  pin ms_rsp_in_valid at south M5 .*, expected south M5 " $(FLOW_LOGS)/selftest_check.log
 	@echo "check-floorplan-selftest: the bad case was rejected as expected"
+
+# Routing, fill, final report and GDS
+# Global routing stops on any overflow, so detailed routing starts only from
+# an uncongested route.
+.PHONY: route final
+route: $(FLOW_RESULTS)/5_route.odb
+final: $(FLOW_RESULTS)/6_final.gds
+
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb
+	$(ORFS) do-5_1_grt
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb $(FLOW_SCRIPTS)/upper_mesh_rc.tcl
+	$(ORFS) do-finish
+	$(ORFS) do-gds
+
+# Netlist checks
+# They read the routed netlist unless NETLIST_FILE, NETLIST_ODB and
+# NETLIST_CHAINS name another stage.
+NETLIST_FILE   ?= $(FLOW_RESULTS)/6_final.v
+NETLIST_ODB    ?= $(FLOW_RESULTS)/6_final.odb
+NETLIST_CHAINS ?= $(FLOW_RESULTS)/scan_chains.txt
+NETLIST_WORK    = $(abspath $(FLOW_BUILD))/netlist-checks/$(REVISION)
+NETLIST_CASES   = $(NETLIST_WORK)/cases
+
+.PHONY: check-scan check-four-state check-netlist-selftest
+
+# Shift through every scan chain
+check-scan: $(NETLIST_FILE) $(NETLIST_CHAINS)
+	python3 $(COUCAL_TOP)/scripts/scan_shift.py --netlist $(NETLIST_FILE) --chains $(NETLIST_CHAINS) \
+	    --build $(NETLIST_WORK)/scan-shift
+
+# Reset from unknown flops and keep every control output known
+check-four-state: $(NETLIST_FILE)
+	python3 $(COUCAL_TOP)/scripts/four_state.py --netlist $(NETLIST_FILE) --build $(NETLIST_WORK)/four-state
+
+# Both checks must reject their bad cases: a scan stage bypassed in the
+# netlist, two flops swapped in the chain list and a snoop valid flop that
+# the reset no longer reaches
+check-netlist-selftest: $(NETLIST_ODB) $(NETLIST_FILE) $(NETLIST_CHAINS)
+	mkdir -p $(NETLIST_CASES)
+	NETLIST_CASE_ODB=$(NETLIST_ODB) NETLIST_CASE_OUT=$(NETLIST_CASES)/scan_chain_break.v \
+	    openroad -no_init -threads 1 -exit $(COUCAL_TOP)/tests/cases/scan_chain_break.tcl
+	! python3 $(COUCAL_TOP)/scripts/scan_shift.py --netlist $(NETLIST_CASES)/scan_chain_break.v \
+	    --chains $(NETLIST_CHAINS) --build $(NETLIST_CASES)/scan-break > $(NETLIST_CASES)/scan_break.log
+	grep -q "^chain 3 clk .*: FAIL$$" $(NETLIST_CASES)/scan_break.log
+	grep "^SCAN SHIFT FAIL" $(NETLIST_CASES)/scan_break.log
+	awk -f $(COUCAL_TOP)/tests/cases/scan_chains_swapped.awk $(NETLIST_CHAINS) > $(NETLIST_CASES)/scan_chains_swapped.txt
+	! python3 $(COUCAL_TOP)/scripts/scan_shift.py --netlist $(NETLIST_FILE) \
+	    --chains $(NETLIST_CASES)/scan_chains_swapped.txt --build $(NETLIST_CASES)/scan-swapped \
+	    > $(NETLIST_CASES)/scan_swapped.log
+	grep -q "^chain 5 stages: 2 of [0-9]* wrong, first stage 10 " $(NETLIST_CASES)/scan_swapped.log
+	grep "^SCAN SHIFT FAIL" $(NETLIST_CASES)/scan_swapped.log
+	NETLIST_CASE_ODB=$(NETLIST_ODB) NETLIST_CASE_OUT=$(NETLIST_CASES)/valid_without_reset.v \
+	    openroad -no_init -threads 1 -exit $(COUCAL_TOP)/tests/cases/valid_without_reset.tcl
+	! python3 $(COUCAL_TOP)/scripts/four_state.py --netlist $(NETLIST_CASES)/valid_without_reset.v \
+	    --build $(NETLIST_CASES)/four-state > $(NETLIST_CASES)/four_state.log
+	grep -q "^control ms_snp_out_valid .*: FAIL$$" $(NETLIST_CASES)/four_state.log
+	grep "^FOUR STATE FAIL" $(NETLIST_CASES)/four_state.log
+	@echo "check-netlist-selftest: every bad case was rejected as expected"
+
+# Pin order
+# The committed pin order comes from A0 only, so that B0 is checked against it
+# rather than regenerating it.
+.PHONY: pin-order
+pin-order: $(FLOW_RESULTS)/3_3_place_gp.odb
+	@test "$(REVISION)" = a0 || { echo "pin-order: write the pin order from revision a0"; exit 1; }
+	$(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/write_pin_order.tcl RUN_LOG_NAME_STEM=pin_order \
+	    PIN_ORDER_FILE=$(COUCAL_TOP)/constraints/coucal_ha.pins
+
+# Clock tree
+# The trunk, the tree and the SRAM clock pins come from pre_cts.tcl and
+# post_cts.tcl, which also repairs setup and hold. check-clock reads
+# 4_cts.odb, or CHECK_ODB with CHECK_SPEF for a routed database.
+.PHONY: cts check-clock check-clock-selftest
+cts: $(FLOW_RESULTS)/4_cts.odb
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_SCRIPTS)/pre_cts.tcl $(FLOW_SCRIPTS)/post_cts.tcl
+	$(ORFS) do-4_1_cts do-4_cts
+
+check-clock: $(if $(CHECK_ODB),,$(FLOW_RESULTS)/4_cts.odb)
+	$(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/check_clock.tcl RUN_LOG_NAME_STEM=check_clock \
+	    $(if $(CHECK_ODB),CHECK_ODB=$(abspath $(CHECK_ODB))) $(if $(CHECK_SPEF),CHECK_SPEF=$(abspath $(CHECK_SPEF)))
+
+# The clock check must reject an SRAM clock pin left off the tree
+check-clock-selftest: $(FLOW_RESULTS)/4_cts.odb
+	$(ORFS) run RUN_SCRIPT=$(COUCAL_TOP)/tests/cases/clock_macro_unconnected.tcl RUN_LOG_NAME_STEM=selftest_clock_bad_case
+	! $(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/check_clock.tcl RUN_LOG_NAME_STEM=selftest_clock_check \
+	    CHECK_ODB=$(FLOW_RESULTS)/clock_bad.odb
+	grep -q "^FAIL: 9 of 10 macro clock pins on clk" $(FLOW_LOGS)/selftest_clock_check.log
+	@echo "check-clock-selftest: the bad case was rejected as expected"

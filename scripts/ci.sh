@@ -5,25 +5,7 @@ cd "$(dirname "$0")/.."
 
 revision=${REVISION:-a0}
 jobs=${CI_JOBS:-8}
-passed=0
-failed=0
-failures=()
-
-# Run one step and count its result
-step() {
-  local name=$1
-  shift
-  echo "=== $name: $*"
-  local start=$SECONDS
-  if "$@"; then
-    passed=$((passed + 1))
-    echo "=== $name passed in $((SECONDS - start)) s"
-  else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "=== $name FAILED in $((SECONDS - start)) s"
-  fi
-}
+source scripts/steps.sh
 
 # Require a verdict line, since the command exits 0 on PARTIAL and OPEN
 signoff_step() {
@@ -36,8 +18,8 @@ signoff_step() {
 
 mkdir -p build/signoff
 
-# Description, testbench and mutants
-step signoff-function signoff_step build/signoff/ci-function --only lock,design,bench,mutants
+# Description, testbench, coverage and mutants
+step signoff-function signoff_step build/signoff/ci-function --only lock,design,bench,coverage,mutants
 
 # Flow through global placement, with its own checks
 step flow-place make place REVISION="$revision" NUM_CORES="$jobs"
@@ -51,9 +33,4 @@ step floorplan-targets make check-floorplan REVISION="$revision"
 # Floorplan check must fail on its bad case
 step floorplan-selftest make check-floorplan-selftest
 
-echo
-if [ "$failed" -ne 0 ]; then
-  echo "failed steps: ${failures[*]}"
-fi
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+finish

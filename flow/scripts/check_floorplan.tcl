@@ -32,6 +32,40 @@ proc area {box} {
   return [expr {[um [expr {[$box xMax] - [$box xMin]}]] * [um [expr {[$box yMax] - [$box yMin]}]]}]
 }
 
+# Outline: die and core each one rectangle of about 3:2
+# Accept 1.4 to 1.7 for both. The floorplan aims at OUTLINE_ASPECT (1.5).
+# Rounding to whole rows and the die margin lower that by about 2% at most.
+# Widening the core to fit the macro row raises it, to 1.6 at today's cell
+# area, and 1.7 is reached only if that area shrinks by about 6%.
+proc rectangle {polygon} {
+  set box [$polygon getEnclosingRect]
+  set points [$polygon getPoints]
+  if {[$points size] < 4} { return 0 }
+  for {set index 0} {$index < [$points size]} {incr index} {
+    set point [$points get $index]
+    if {[$point x] != [$box xMin] && [$point x] != [$box xMax] && [$point y] != [$box yMin] && [$point y] != [$box yMax]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set outline_ok 1
+set shapes {}
+foreach {name polygon} [list die [$block getDieAreaPolygon] core [$block getCoreAreaPolygon]] {
+  set box [$polygon getEnclosingRect]
+  set width [um [$box dx]]
+  set height [um [$box dy]]
+  set ratio [expr {$height > 0 ? $width / $height : 0}]
+  if {![rectangle $polygon]} {
+    set outline_ok 0
+    puts "  $name outline is not a rectangle, [[$polygon getPoints] size] points"
+  }
+  if {$ratio < 1.4 || $ratio > 1.7} { set outline_ok 0 }
+  lappend shapes [format "%s %.3f by %.3f um (%.3f)" $name $width $height $ratio]
+}
+result $outline_ok "outline [join $shapes {, }], rectangles of 1.4 to 1.7"
+
 # Utilization: standard cells and taps over the core outside the macros, fill excluded
 # The target allows 3 points either way for repair and the scan swap.
 set target $::env(UTILIZATION_TARGET)
@@ -176,6 +210,72 @@ foreach channel $order {
   set previous [lindex $xs end]
 }
 result $ordered "mesh-stop channels grouped in the order $order"
+
+# Pin order: every signal pin where the committed pin-order file puts it
+# Supply pins are left out because they are the power grid's M9 straps.
+set pin_file [file normalize [file join [file dirname [info script]] ../../constraints/coucal_ha.pins]]
+if {[info exists ::env(PIN_ORDER_FILE)]} {
+  set pin_file $::env(PIN_ORDER_FILE)
+}
+set committed {}
+set unparsed 0
+if {[catch {open $pin_file} channel]} {
+  puts "  cannot read $pin_file"
+  incr unparsed
+} else {
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^\s*(#|$)} $line]} continue
+    if {![regexp {^(south|north|west|east)\s+(M\d+)\s+(-?\d+\.\d+)\s+(\S+)$} $line -> side layer position name]} {
+      puts "  unparsed line in [file tail $pin_file]: $line"
+      incr unparsed
+      continue
+    }
+    if {[dict exists $committed $name]} {
+      puts "  pin $name repeated in [file tail $pin_file]: $line"
+      incr unparsed
+      continue
+    }
+    dict set committed $name [list $side $layer $position]
+  }
+  close $channel
+}
+set moved 0
+set missing 0
+set extra 0
+set checked 0
+foreach bterm [expr {[dict size $committed] ? [$block getBTerms] : {}}] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  incr checked
+  if {![dict exists $committed $name]} {
+    incr extra
+    puts "  pin $name is not in [file tail $pin_file]"
+    continue
+  }
+  lassign [dict get $committed $name] side layer position
+  dict unset committed $name
+  set pins [$bterm getBPins]
+  set boxes [expr {[llength $pins] == 1 ? [[lindex $pins 0] getBoxes] : {}}]
+  if {[llength $boxes] != 1} {
+    incr moved
+    puts "  pin $name has [llength $pins] pins and [llength $boxes] shapes, expected one shape at $side $layer $position"
+    continue
+  }
+  set box [lindex $boxes 0]
+  set actual_side [edge $bterm]
+  set actual_layer [[$box getTechLayer] getName]
+  set actual [um [expr {$actual_side in {west east} ? ([$box yMin] + [$box yMax]) / 2.0 : ([$box xMin] + [$box xMax]) / 2.0}]]
+  if {$actual_side ne $side || $actual_layer ne $layer || abs($actual - $position) * $dbu >= 0.5} {
+    incr moved
+    puts [format "  pin %s at %s %s %.3f, expected %s %s %s" $name $actual_side $actual_layer $actual $side $layer $position]
+  }
+}
+foreach name [dict keys $committed] {
+  incr missing
+  puts "  pin $name in [file tail $pin_file] is not in the design"
+}
+result [expr {$unparsed == 0 && $moved == 0 && $missing == 0 && $extra == 0 && $checked > 0}] \
+  "pin order of $checked pins against [file tail $pin_file], $moved moved, $missing missing, $extra extra, $unparsed unparsed lines"
 
 # Routing layers
 set max_layer $::env(MAX_ROUTING_LAYER)

@@ -1,8 +1,10 @@
 # Bad floorplan for the floorplan check
 
-# Turn one directory macro so that its pins face away from its channel and
-# move the core clock to the north edge. The floorplan check must reject
-# both, and the routing layer setting that its self-test raises to M8.
+# Turn one directory macro so that its pins face away from its channel, make
+# the die square, move the core clock to the north edge and slide one
+# mesh-stop pin two tracks along the south edge. The floorplan check must
+# reject each of them, and the routing layer setting that its self-test
+# raises to M8.
 source $::env(SCRIPTS_DIR)/load.tcl
 read_db $::env(RESULTS_DIR)/3_3_place_gp.odb
 set block [ord::get_db_block]
@@ -17,10 +19,22 @@ $macro setLocation [$box xMin] [$box yMin]
 $macro setPlacementStatus FIRM
 puts "Bad case: [$macro getName] turned to [$macro getOrient]"
 
+# Raise the north edge until the die is square
+set die [$block getDieArea]
+$block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMin] + [$die dx]}]]
+puts "Bad case: die made square, [expr {[$die dx] / double($dbu)}] um on each side"
+
 # Move the clock pin to the middle of the north edge
 set die [$block getDieArea]
 place_pin -pin_name clk -layer M5 -pin_size {0.024 0.384} \
   -location [list [expr {round(([$die xMax] / 2.0 / $dbu - 0.012) / 0.048) * 0.048 + 0.012}] [expr {[$die yMax] / double($dbu) - 0.192}]]
 puts "Bad case: clk moved to the north edge"
+
+# Slide one pin east by two M5 tracks, keeping its edge and layer
+set pin [[lindex [[$block findBTerm ms_rsp_in_valid] getBPins] 0] getBBox]
+set x [expr {([$pin xMin] + [$pin xMax]) / 2.0 / $dbu}]
+place_pin -pin_name ms_rsp_in_valid -layer M5 -pin_size {0.024 0.384} \
+  -location [list [expr {$x + 0.096}] [expr {[$die yMin] / double($dbu) + 0.192}]]
+puts [format "Bad case: ms_rsp_in_valid moved from %.3f to %.3f um on the south edge" $x [expr {$x + 0.096}]]
 
 write_db $::env(RESULTS_DIR)/floorplan_bad.odb

@@ -1,0 +1,35 @@
+#!/usr/bin/env bash
+# Full sign-off of one revision
+set -u
+cd "$(dirname "$0")/.."
+
+revision=${REVISION:-a0}
+jobs=${SIGNOFF_JOBS:-8}
+results=build/$revision/results/asap7/coucal_ha/$revision
+source scripts/steps.sh
+
+# Pass only on SIGNOFF PASS; OPEN still counts as a miss here
+signoff_full() {
+  local out=build/signoff/full-$revision
+  local record=()
+  if [ -n "${RECORD:-}" ]; then
+    record=(--record)
+  fi
+  mkdir -p build/signoff
+  signoff run signoff/coucal_ha.toml -D revision="$revision" -j "$jobs" --out "$out" "${record[@]}" | tee "$out.log"
+  grep -q '^SIGNOFF PASS' "$out.log"
+}
+
+# Build the block to GDS
+step flow make final REVISION="$revision" NUM_CORES="$jobs"
+
+# The sign-off command
+step signoff signoff_full
+
+# Targets that the command does not measure
+step floorplan-targets make check-floorplan REVISION="$revision" CHECK_ODB="$results/6_final.odb"
+step clock-targets make check-clock REVISION="$revision" CHECK_ODB="$results/6_final.odb" CHECK_SPEF="$results/6_final.spef"
+step scan-shift make check-scan REVISION="$revision"
+step four-state make check-four-state REVISION="$revision"
+
+finish

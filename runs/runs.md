@@ -14,3 +14,6 @@ estimate.
 | [002](002-lvt-mapping.rst) | global placement | -205 | -74.3 | -4.1 | 5.0% | not run | 10,072 | 67,860 | 52.5% |
 | [003](003-placement-new-rtl.rst) | detailed placement | -277 | -87.3 | -5.3 | 4.7% | 0 | 10,199 | 68,354 | 52.6% |
 | [004](004-snoop-pick.rst) | global placement | -105 | -16.1 | -8.8 | 3.8% | not run | 8,505 | 55,552 | 51.0% |
+| [005](005-decide-stage.rst) | detailed placement | -62.8 | -1.3 | -7.6 | 4.1% | not run | 8,312 | 53,557 | 51.3% |
+| [006](006-fresh-register.rst) | detailed placement | -62.2 | -3.9 | -7.5 | 4.7% | not run | 8,471 | 55,130 | 50.8% |
+| [007](007-loop-outcome.rst) | detailed placement | +23.8 | 0.0 | -9.0 | 3.9% | not run | 8,319 | 53,564 | 51.3% |
