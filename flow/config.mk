@@ -91,6 +91,10 @@ export HOLD_SLACK_MARGIN      = 10
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 export MIN_CLK_ROUTING_LAYER = M4
+# The global router's capacity is set again ahead of global routing, so
+# that placement keeps the platform's figures.
+export PRE_GLOBAL_ROUTE_TCL     = $(COUCAL_ROOT)/flow/scripts/global_route_layers.tcl
+export ROUTING_UPPER_ADJUSTMENT = 0.10
 
 # Final report and GDS
 export PRE_FINAL_REPORT_TCL = $(COUCAL_ROOT)/flow/scripts/upper_mesh_rc.tcl

@@ -1,0 +1,25 @@
+# Global routing layers and capacity
+
+# Keep signals on M2 to M7 and the clock on M4 to M7
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# Derate M2 for pin access and the rails, the upper layers less
+# With the platform's 25% on every layer, the horizontal layers overflowed
+# in bands south of the deferred-queue macros and beside dense logic.
+set_global_routing_layer_adjustment M2 0.25
+set_global_routing_layer_adjustment M3-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_UPPER_ADJUSTMENT)
+
+# Route the clock without the tree builder's spacing rules
+# With double spacing on the upper half of every branch, the gated clock
+# nets of the tracker entries overflowed the south strip by hundreds of
+# tracks. The tree keeps its buffers and balance, only the wires lose the
+# wider spacing.
+set cleared 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr cleared
+  }
+}
+puts "Global route: spacing rules taken off $cleared clock nets"

@@ -1,12 +1,13 @@
-# Placement runs
+# Runs
 
 Figures are at the slow corner in functional mode (scan enable and test mode
-held low), with ideal clocks, 5% derates and 35 ps setup uncertainty; hold is
-at the fast corner with 8 ps. Utilization is standard cells and taps over the
-core outside the macros. Overflow is the share of placer tiles over capacity;
-DRC counts placement violations. Area is standard cells and taps. The SRAM
-timing rests on the macros' typical-only views, so every figure is an
-estimate.
+held low), with 5% derates and 35 ps setup uncertainty; hold is at the fast
+corner with 8 ps. Clocks are ideal up to placement and propagated once the
+tree is built. Utilization is standard cells and taps over the core outside
+the macros. Overflow is the share of placer tiles over capacity up to
+placement, and the global router's congested cells after it; DRC counts
+placement violations. Area is standard cells and taps. The SRAM timing rests
+on the macros' typical-only views, so every figure is an estimate.
 
 | run | stage reached | WNS (ps) | TNS (ns) | hold (ps) | overflow | DRC | area (um2) | cells | utilization |
 |---|---|---|---|---|---|---|---|---|---|
@@ -17,3 +18,4 @@ estimate.
 | [005](005-decide-stage.rst) | detailed placement | -62.8 | -1.3 | -7.6 | 4.1% | not run | 8,312 | 53,557 | 51.3% |
 | [006](006-fresh-register.rst) | detailed placement | -62.2 | -3.9 | -7.5 | 4.7% | not run | 8,471 | 55,130 | 50.8% |
 | [007](007-loop-outcome.rst) | detailed placement | +23.8 | 0.0 | -9.0 | 3.9% | not run | 8,319 | 53,564 | 51.3% |
+| [008](008-clock-tree.rst) | global route, stopped with overflow | +4.4 (after tree and repair) | 0.0 | +8.6 | about 5,100 congested cells (global route) | not run | not read | 60,522 | not read |
