@@ -103,3 +103,24 @@ Second review
      - high
      - A 2-bit reset epoch, advanced at each core reset release, is carried in every tag, and responses of another epoch are dropped.
      - run ``core_reset``
+
+Review of the timing changes
+----------------------------
+
+The changes that closed placement timing (placement runs 005 to 007) move the tracker's record of the loop outcome to the decide stage, write an eviction entry's targets a cycle after its allocation, let the snoop sequencer choose among the other entries only, and count completions from the output register. They were reviewed against the specification and the interface in the same way. The reviewer worked these cases cycle by cycle: the same bank reading the same set while the first lookup is in its decide stage, a replay in the decide stage, the two banks alternating, a retirement or list take-over in the recording cycle, an eviction entry's first snoop, response, retirement or core reset in the cycle after its allocation, snoops and completions to one cluster in adjacent cycles, and the snoop channel's round-robin order. All of them held. Port traces of all 12 runs and of the ``random`` run with ten seeds were compared between the RTL before and after the change: ten runs are identical cycle for cycle, and the others differ first on the snoop channel, where the earlier RTL broke the interface's order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The snoop sequencer loads an entry straight from its decide stage while no other entry waits, and leaves the round-robin mask where it was. When other entries become due, the next snoop goes to the entry after the old mask position instead of the entry after the one just served (``random`` seed 1: entries 11, 11, then eviction entry 0, which had been waiting).
+     - medium
+     - The mask is set just above an entry that is loaded from the decide stage, as after any other choice.
+     - port-trace comparison of ``random`` seeds 1 to 5 and 9 and of ``credits``; the testbench's snoop round does not catch the earlier behaviour
+

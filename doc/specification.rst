@@ -142,7 +142,7 @@ Pipeline and latency
      - bypass, tag compare, hit and victim, pending entry, ECC check, eviction entry allocated
    * - decide
      - 5
-     - snoop targets, memory request or completion recorded in the entry
+     - way, miss mark and lookup done recorded in the entry, with snoop targets, memory request or completion; eviction entry's targets copied from the capture register
    * - out
      - 6
      - egress picks the entry, output flit registered, valid at the port in cycle 7

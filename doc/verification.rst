@@ -241,6 +241,8 @@ All twelve runs take about 8.4 s of simulation together on this machine, and the
 
 The checks were seen to fail: with a wrapper that corrupts one port at a time (snoop completion count, a lost completion, a forward cluster, a write's data cluster, response epochs, ``cl_req_ready`` forced high, a surplus request credit, the ring error flag, the routed destination, a read's entry number, doubled snoop credits), each of the twelve faults made its run fail, and the run without a fault passed. The snoop round fails with the snoop round-robin mask's bit 15 stuck at 1 (a sign-off mutant, caught in the ``credits`` run). The completion round fails with a completion mask that passes over entries 16 to 23 after a grant below them, built by hand, but the sign-off mutant that inverts one group term of the same priority finder still survives, because it changes the order only in a pointer state that the round does not reach.
 
+The snoop round also passes a sequencer that leaves its round-robin mask in place when it loads an entry straight from the decide stage. A comparison of port traces showed that fault in the RTL before placement run 005, in ``random`` runs and in ``credits``, where a waiting entry was passed over once. The round does not reach that state.
+
 Assumptions
 -----------
 

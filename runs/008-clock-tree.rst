@@ -70,13 +70,12 @@ all horizontal), and was stopped. The overflow of iteration 20 by location,
      10 |          @@@         @@@@@@@@@@    ........          |
       8 |          %@@          ...          ..... ..          |
 
-It lies in a few bands of the south strip: just south of the deferred-queue
-macros (x 88 to 128 um, whose obstruction makes the strip's east-west
-traffic pass below them), and in two dense clusters of ingress and egress
-logic. The macro channels and the gap between the banks are clear. The
-next run derates M3 to M7 by 10% in place of 25%, keeping M2 at 25% for its
-rails and pin access. If bands remain, the deferred-queue pair moves north
-against the bank row's halo so that the strip below it opens.
+It lies in a few places of the south strip, the largest just south of the
+deferred-queue macros (x 88 to 128 um). The macro channels and the gap
+between the banks are clear. The congestion report names the nets: almost
+all of the worst cells carry the gated clock nets of the tracker entries'
+line registers and their subtrees, each on the tree builder's
+double-spacing rule. Run 009 routes with those rules taken off.
 
 Not run: detailed routing, GDS and sign-off. The picture
 (008-clock-tree.png, drawn by runs/layout_image.py) shows the database after

@@ -2,26 +2,26 @@
 
 Coucal-HA is one home-agent and snoop-filter slice of a 24-slice CPU-GPU server chip, in ASAP7 at 850 MHz. It routes its own cluster's requests to their home slice (the line address modulo 24), and for the lines homed here it orders requests per line in a conflict tracker, looks them up in a 4,096-entry directory held in eight 256x128 SRAM macros, and sends snoops, memory requests and completions over credit-based mesh-stop channels. Deferred requests wait in two 128x64 macros. Two revisions come from one RTL tree: A0, the base, and B0, which adds read combining.
 
-![A0 after detailed placement](runs/007-loop-outcome.png)
+![A0 after the clock tree](runs/009-global-route.png)
 
-The picture is the detailed placement of run 007: directory macros in the north row, bank 0 west and bank 1 east, with their logic channels, and the deferred-queue pair in the south strip.
+The picture is run 009 after the clock tree and timing repair: directory macros in the north row, bank 0 west and bank 1 east, with their logic channels, and the deferred-queue pair in the south strip.
 
 ## Status
 
-A0 has its clock tree and is being routed, and it is not signed off and is not signed off. B0 is not built yet. The block is one flat level, so there is no hierarchy to time flat. The table gives each target of the specification against the latest measured figure and the run that made it. Figures that rest on the SRAMs' typical-only timing views are estimates.
+A0 has reached global routing from a clean build and is not signed off. B0 is not built yet. The block is one flat level, so there is no hierarchy to time flat. The table gives each target of the specification against the latest measured figure and the run that made it. Figures that rest on the SRAMs' typical-only timing views are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sustained lookups per cycle | at least 0.85 | 0.898 (A0, `TRACKER_DEPTH` 36) | testbench `workload`, slice 11 |
 | Lookup latency without contention | at most 8 cycles | 7 or 8 cycles in every case | testbench `latency` |
-| Setup at SS, 0.63 V, 100 C, 5% OCV | slack at least 0 | +23.8 ps after detailed placement (ideal clocks); +4.4 ps after the tree and repair (propagated clocks, placement parasitics) | runs 007, 008 |
-| Hold at FF | slack at least 0 | +8.6 ps after the tree and repair (placement parasitics) | run 008 |
+| Setup at SS, 0.63 V, 100 C, 5% OCV | slack at least 0 | +23.8 ps after detailed placement (ideal clocks); +0.06 ps after repair on global-route parasitics | runs 007, 009 |
+| Hold at FF | slack at least 0 | +7.2 ps after the tree and repair (placement parasitics); -50.1 ps on global-route parasitics, repair stalled on scan inputs | run 009 |
 | Utilization | 51% (A0) | 51.3% at placement | run 007 |
 | Outline | about 3:2 | die 216.0 by 133.9 um (1.61), frozen | run 007 |
-| Placed cells | about 50,000 | 53,564 at placement, 60,522 after the tree and hold repair | runs 007, 008 |
-| SLVT share | at most 28% | 3.3% (the clock tree) | run 008 |
-| Clock insertion, skew | at most 350 ps, 80 ps | 401.8 ps, 96.5 ps (placement parasitics) | run 008 |
-| Routing | M1 to M7, no global-route overflow | overflow south of the deferred-queue macros | run 008 |
+| Placed cells | about 50,000 | 53,564 at placement, 60,515 after the tree and hold repair | runs 007, 009 |
+| SLVT share | at most 28% | 3.2% (the clock tree) | run 009 |
+| Clock insertion, skew | at most 350 ps, 80 ps | 405.4 ps, 81.3 ps (placement parasitics) | run 009 |
+| Routing | M1 to M7, no global-route overflow | no overflow at global routing; detailed routing not run | run 009 |
 | Static IR drop | within 2% per rail | not run | none yet |
 | Coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | CI |
 | Mutants caught | 26 of 30, 14 of 20 in control logic | 26 of 30, 20 of 20 | CI |
@@ -30,7 +30,7 @@ The RTL is frozen at commit 1863695, and the outline with it: a die of 216.000 b
 
 What is closed: the interface and specification, the protocol models (`make model`), the full A0 RTL at its chosen depth, the self-checking testbench and reference model with all 12 runs passing under `signoff`, coverage and the mutation check, the constraints of both modes, placed timing within 5% of the period (run 007), and the flow through the clock tree and timing repair with its floorplan, power-grid, scan and clock-tree scripts, with make targets on to GDS and the full sign-off. What is open stands in `signoff/pending` with its figure and reason.
 
-Open: the clock tree misses both of its targets (insertion delay by 52 ps, skew by 16.5 ps), the first global route overflowed in bands of the south strip, so detailed routing, GDS, power and IR drop and the full `signoff` run have not been done, and the cell count is above the planned 50,000 because the RTL needs more cells per tracker entry than planned while depth 32 misses the throughput target.
+Open: the clock tree misses both of its targets (insertion delay by 55 ps, skew by 1.3 ps), hold repair on global-route parasitics stalls at -50 ps on the scan inputs behind one late clock-gate branch, detailed routing, GDS, power and IR drop and the full `signoff` run have not been done, and the cell count is above the planned 50,000 because the RTL needs more cells per tracker entry than planned while depth 32 misses the throughput target.
 
 ## Known weaknesses
 
@@ -39,6 +39,7 @@ Open: the clock tree misses both of its targets (insertion delay by 52 ps, skew 
 * A flit sent to the slice without a credit is dropped without a count, and the victim choice is a rotating pointer per bank rather than a per-set not-recently-used state.
 * The protocol models leave out the reset epoch, B0 and uncorrectable ECC errors, and the deadlock of eviction and request entries was not reproduced at the models' size.
 * The SRAM macros stay enabled during scan shift, so a shift rewrites directory and deferred-queue words with whatever the shifting address and data hold. The directory sweep after the next core reset restores a valid directory.
+* The testbench's snoop round passes a sequencer that leaves its round-robin mask in place after loading an entry from the decide stage. A port-trace comparison found that fault in the RTL before run 005, which has since been fixed, but the round cannot see it.
 * The saturation arm of the 32-bit `LOOKUPS` counter needs 2^32 lookups and is the one branch that coverage leaves out.
 
 ## Tools
