@@ -56,7 +56,11 @@ total fell from -14.2 ns to -2.6 ns. After 1,600 passes without a better
 worst slack the step was stopped, so no global-route database was written.
 On placement parasitics the same path misses by 15.9 ps: the launching
 eviction entry's registers are clocked 61 ps earlier than entry 19's, each
-behind its own clock gate and subtree.
+behind its own clock gate and subtree. A second attempt repaired setup alone
+first and then hold with no margin and at most 5% more buffers. Setup
+recovered as before, and hold stopped improving at -48.2 ps on the same
+scan input, so the stall does not come from the repair's settings. That
+attempt was stopped too.
 
 =============================  ===========  ===========
 figure                         run 008      run 009
