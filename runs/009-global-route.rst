@@ -74,9 +74,14 @@ setup WNS at global route      not read     +0.06 ps
 hold WNS at global route       not read     -50.1 ps, stalled
 =============================  ===========  ===========
 
-The next step is the skew between the branches behind clock gates, which
-sets both the clock misses and the stalled hold repair: restitching the
-scan chains by clock branch after the tree, and balancing the gate
-subtrees. Detailed routing, GDS, power, IR drop and the full sign-off were
+Read again in a fresh session, the database after the tree shows 1,720
+hold misses (worst -15.9 ps) where the tree step reported none: that step
+estimates clock wires as M5, as the tree was built, while a fresh session
+uses the platform's figure and global routing the wires it actually lays on
+M4 to M7. The tree is therefore balanced for wires that routing does not
+give it. The next step is to build and repair the tree with the clock
+wires that routing will use (the clock layers and the estimate made to
+agree), then to restitch the scan chains by clock branch after the tree and
+balance the gate subtrees. Detailed routing, GDS, power, IR drop and the full sign-off were
 not run. The picture (009-global-route.png, drawn by runs/layout_image.py)
 shows this run's database after the tree and repair.
