@@ -66,6 +66,7 @@ set restitch_hops_before 0
 set restitch_hops_after 0
 set restitch_wire_before 0.0
 set restitch_wire_after 0.0
+set restitch_moved_loads 0
 foreach header $restitch_headers {
   lassign $header index domain length
 
@@ -91,15 +92,29 @@ foreach header $restitch_headers {
   }
 
   # The pin that the last flop drives towards scan_out
-  set tail_net [[$restitch_block findBTerm "scan_out\[$index\]"] getNet]
-  set tail_object [$restitch_block findBTerm "scan_out\[$index\]"]
+  # The walk back from the port passes through buffers, and timing repair
+  # can hang functional loads on them (a load buffer on the port's own net,
+  # run 012). Those loads are noted here, because they must stay with the
+  # old last flop when the buffers move to the new one.
+  set port [$restitch_block findBTerm "scan_out\[$index\]"]
+  set tail_object $port
+  set tail_net [$port getNet]
+  set tail_loads {}
   while {[set driver [$tail_net getFirstOutput]] ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    foreach iterm [$tail_net getITerms] {
+      if {[$iterm isInputSignal] && $iterm ne $tail_object} {
+        lappend tail_loads $iterm
+      }
+    }
     set tail_object [[$driver getInst] findITerm A]
     set tail_net [$tail_object getNet]
   }
   set last [lindex $flops end]
   if {$tail_net ne [[$last findITerm QN] getNet]} {
     error "Scan reorder: scan_out\[$index\] is not driven from [$last getName]"
+  }
+  if {$tail_object eq $port} {
+    error "Scan reorder: scan_out\[$index\] has no buffer between the port and [$last getName]"
   }
 
   # Units of one flop, or a synchronizer's two stages
@@ -208,6 +223,11 @@ foreach header $restitch_headers {
   if {[lindex $order end] ne $last} {
     $tail_object disconnect
     $tail_object connect $previous
+    foreach iterm $tail_loads {
+      $iterm disconnect
+      $iterm connect [[$last findITerm QN] getNet]
+    }
+    incr restitch_moved_loads [llength $tail_loads]
   }
 
   # Remove the buffers that now drive nothing
@@ -247,3 +267,4 @@ foreach chain $restitch_chains {
 close $file
 puts [format "Scan reorder: %d hops between leaf nets before, %d after; flop-to-flop distance %.0f um before, %.0f um after" \
   $restitch_hops_before $restitch_hops_after $restitch_wire_before $restitch_wire_after]
+puts "Scan reorder: $restitch_moved_loads functional loads on the scan_out buffers kept on their flops"
