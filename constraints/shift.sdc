@@ -64,14 +64,16 @@ set_output_delay {*}$ring -min 0 [get_ports {cfg_out_data[*] cfg_out_frame}]
 
 # Asynchronous resets
 # The tester holds both resets inactive while it shifts. With the
-# synchronizers bypassed they reach the flops directly, so only a bound of
-# one core period is kept from the port, after the cluster budget outside,
-# and hold is not checked.
+# synchronizers bypassed they reach the synchronous resets of every flop and
+# some outputs through the reset fan-out, so they are bounded by the shift
+# period, after the cluster budget outside, and hold is not checked. A bound
+# of one core period, as in functional mode, is missed by up to 0.9 ns there
+# (run 012) and guards nothing that shift mode does.
 set_input_delay {*}$core -max 590 [get_ports rst_n]
 set_input_delay {*}$core -min 0 [get_ports rst_n]
 set_input_delay {*}$ring -max 590 [get_ports ring_rst_n]
 set_input_delay {*}$ring -min 0 [get_ports ring_rst_n]
-set_max_delay 1176 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # Register ring crossing

@@ -128,7 +128,7 @@ reason = "bits 31 to 17 of the response flit are reserved and ignored on input"
 
 # Sustained workload for power
 [power]
-workload = "test=workload"
+workload = "test=workload,slice=11"
 
 # Coverage exclusions
 [[coverage.exclude]]
