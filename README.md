@@ -2,27 +2,27 @@
 
 Coucal-HA is one home-agent and snoop-filter slice of a 24-slice CPU-GPU server chip, in ASAP7 at 850 MHz. It routes its own cluster's requests to their home slice (the line address modulo 24), and for the lines homed here it orders requests per line in a conflict tracker, looks them up in a 4,096-entry directory held in eight 256x128 SRAM macros, and sends snoops, memory requests and completions over credit-based mesh-stop channels. Deferred requests wait in two 128x64 macros. Two revisions come from one RTL tree: A0, the base, and B0, which adds read combining.
 
-![A0 after the clock tree](runs/011-gates-at-registers.png)
+![A0 routed](runs/012-first-routed.png)
 
-The picture is run 011 after the clock tree and timing repair: directory macros in the north row, bank 0 west and bank 1 east, with their logic channels, and the deferred-queue pair in the south strip.
+The picture is the GDS of run 012: directory macros in the north row, bank 0 west and bank 1 east, with their logic channels between them, the deferred-queue pair in the south strip, and the M8 and M9 supply mesh over all of it.
 
 ## Status
 
-A0 has reached detailed routing from a clean build, which did not finish, and is not signed off. B0 is not built yet. The block is one flat level, so there is no hierarchy to time flat. The table gives each target of the specification against the latest measured figure and the run that made it. Figures that rest on the SRAMs' typical-only timing views are estimates.
+A0 has been routed and run through the full `signoff` once (run 012), and is not signed off. B0 is not built yet. The block is one flat level, so there is no hierarchy to time flat. The table gives each target of the specification against the latest measured figure and the run that made it. Figures that rest on the SRAMs' typical-only timing views are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sustained lookups per cycle | at least 0.85 | 0.898 (A0, `TRACKER_DEPTH` 36) | testbench `workload`, slice 11 |
 | Lookup latency without contention | at most 8 cycles | 7 or 8 cycles in every case | testbench `latency` |
-| Setup at SS, 0.63 V, 100 C, 5% OCV | slack at least 0 | +23.8 ps after detailed placement (ideal clocks); -2.0 ps after repair on global-route parasitics | runs 007, 011 |
-| Hold at FF | slack at least 0 | +8.4 ps after the tree and repair (placement parasitics); +5.2 ps after repair on global-route parasitics | run 011 |
-| Utilization | 51% (A0) | 51.3% at placement | run 007 |
+| Setup at SS, 0.63 V, 100 C, 5% OCV | slack at least 0 | -2.0 ps after repair on global-route parasitics; -82.4 ps routed and extracted (`signoff`), 520 endpoints | runs 011, 012 |
+| Hold at FF | slack at least 0 | +5.2 ps after repair on global-route parasitics; -3.7 ps routed and extracted (`signoff`), three SRAM write-data pins | runs 011, 012 |
+| Utilization | 51% (A0) | 51.3% at placement; 56.3% routed, without taps | runs 007, 012 |
 | Outline | about 3:2 | die 216.0 by 133.9 um (1.61), frozen | run 007 |
-| Placed cells | about 50,000 | 53,504 at placement, 57,041 after the tree and hold repair | run 011 |
-| SLVT share | at most 28% | 3.4% (the clock tree) | run 011 |
-| Clock insertion, skew | at most 350 ps, 80 ps | 385.2 ps, 81.6 ps (placement parasitics); 404.0 ps, 99.1 ps (global-route parasitics) | run 011 |
-| Routing | M1 to M7, no global-route overflow | no overflow at global routing; detailed routing stopped unfinished at 1,623 violations after eight iterations | run 011 |
-| Static IR drop | within 2% per rail | not run | none yet |
+| Placed cells | about 50,000 | 53,504 at placement, 57,666 routed | runs 011, 012 |
+| SLVT share | at most 28% | 3.4% of 57,666 (the clock tree) | run 012 |
+| Clock insertion, skew | at most 350 ps, 80 ps | 405.6 ps, 102.2 ps (extracted) | run 012 |
+| Routing | M1 to M7, no global-route overflow | no overflow at global routing; 1,671 router violations after seven iterations, 1,571 of them in one patch of the tracker | runs 011, 012 |
+| Static IR drop | within 2% per rail | not measured: the workload fails on the netlist of run 012 | run 012 |
 | Coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | CI |
 | Mutants caught | 26 of 30, 14 of 20 in control logic | 26 of 30, 20 of 20 | CI |
 
@@ -30,7 +30,7 @@ The RTL is frozen at commit 1863695, and the outline with it: a die of 216.000 b
 
 What is closed: the interface and specification, the protocol models (`make model`), the full A0 RTL at its chosen depth, the self-checking testbench and reference model with all 12 runs passing under `signoff`, coverage and the mutation check, the constraints of both modes, placed timing within 5% of the period (run 007), and the flow through the clock tree and timing repair with its floorplan, power-grid, scan and clock-tree scripts, with make targets on to GDS and the full sign-off. What is open stands in `signoff/pending` with its figure and reason.
 
-Open: the clock tree misses both of its targets (on global-route parasitics, insertion delay by 54 ps and skew by 19 ps), detailed routing converges slowly on M2 to M4 and has not finished (1,623 violations after eight iterations and two hours, run 011), so GDS, power and IR drop and the full `signoff` run have not been done, the hold ECO on the routed database (`make eco-hold`) is written but has not run, and the cell count is above the planned 50,000 because the RTL needs more cells per tracker entry than planned while depth 32 misses the throughput target.
+Open: the routed database of run 012 was built with a scan reorder that moved nine functional loads onto other flops, so its netlist fails `equiv`, `rtl` and every testbench run on the netlist, and power and IR drop could not be measured. The reorder is fixed, and the tree stage built again with it passes `equiv`, the scan shift and all 24 netlist runs of the testbench, but it has not been routed again. Detailed routing leaves 1,671 violations after seven iterations, nearly all in one patch of the south strip where the tracker's line comparators meet the clock gates of all tracker entries and the buffers under them, and that patch also holds the 89 shorts and the deck markers that `signoff` finds and the worst setup paths (-82.4 ps). The clock tree misses both of its targets (405.6 ps and 102.2 ps extracted), 353 pins exceed the slew limit at the slow corner, the hold ECO on the routed database (`make eco-hold`) is written but has not run, and the cell count is above the planned 50,000 because the RTL needs more cells per tracker entry than planned while depth 32 misses the throughput target. Run 012 routed with `DETAILED_ROUTE_END_ITERATION=6` on the make command line, so that the rest of the flow could follow in the time; `make final` alone routes until the router stops.
 
 ## Known weaknesses
 
@@ -42,6 +42,8 @@ Open: the clock tree misses both of its targets (on global-route parasitics, ins
 * The testbench's snoop round passes a sequencer that leaves its round-robin mask in place after loading an entry from the decide stage. A port-trace comparison found that fault in the RTL before run 005, which has since been fixed, but the round cannot see it.
 * Moving the clock gates to their registers lengthens their enable wires: the worst setup path before repair at global routing is an eviction gate's enable, at -212 ps (run 011), which repair brings to -0.2 ps with little margin.
 * Ordering the scan chains by leaf clock net lengthens the shift wiring from 20 to 36 mm between flops (run 011).
+* The global placer raises any target density below 0.63 to a uniform 0.63 on this outline, so the placement has no slack to spread a crowded region: a target of 0.56 gave the same placement.
+* The scan shift check cannot see a functional load moved between flops, and passed on the faulty netlist of run 012; only `equiv` and the netlist runs of the testbench found it.
 * The saturation arm of the 32-bit `LOOKUPS` counter needs 2^32 lookups and is the one branch that coverage leaves out.
 
 ## Tools
