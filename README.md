@@ -30,7 +30,7 @@ The RTL is frozen at commit 1863695, and the outline with it: a die of 216.000 b
 
 What is closed: the interface and specification, the protocol models (`make model`), the full A0 RTL at its chosen depth, the self-checking testbench and reference model with all 12 runs passing under `signoff`, coverage and the mutation check, the constraints of both modes, placed timing within 5% of the period (run 007), and the flow through the clock tree and timing repair with its floorplan, power-grid, scan and clock-tree scripts, with make targets on to GDS and the full sign-off. What is open stands in `signoff/pending` with its figure and reason.
 
-Open: the routed database of run 012 was built with a scan reorder that moved nine functional loads onto other flops, so its netlist fails `equiv`, `rtl` and every testbench run on the netlist, and power and IR drop could not be measured. The reorder is fixed, and the tree stage built again with it passes `equiv`, the scan shift and all 24 netlist runs of the testbench, but it has not been routed again. Detailed routing leaves 1,671 violations after seven iterations, nearly all in one patch of the south strip where the tracker's line comparators meet the clock gates of all tracker entries and the buffers under them, and that patch also holds the 89 shorts and the deck markers that `signoff` finds and the worst setup paths (-82.4 ps). The clock tree misses both of its targets (405.6 ps and 102.2 ps extracted), 353 pins exceed the slew limit at the slow corner, the hold ECO on the routed database (`make eco-hold`) is written but has not run, and the cell count is above the planned 50,000 because the RTL needs more cells per tracker entry than planned while depth 32 misses the throughput target. Run 012 routed with `DETAILED_ROUTE_END_ITERATION=6` on the make command line, so that the rest of the flow could follow in the time; `make final` alone routes until the router stops.
+Open: the routed database of run 012 was built with a scan reorder that moved nine functional loads onto other flops, so its netlist fails `equiv`, `rtl` and every testbench run on the netlist, and power and IR drop could not be measured. The reorder is fixed, and the tree stage built again with it passes `equiv`, the scan shift and all 24 netlist runs of the testbench, but it has not been routed again. Detailed routing leaves 1,671 violations after seven iterations, nearly all in one patch of the south strip where the tracker's line comparators meet the clock gates of all tracker entries and the buffers under them, and that patch also holds the 89 shorts and the deck markers that `signoff` finds and the worst setup paths (-82.4 ps). The clock tree misses both of its targets (405.6 ps and 102.2 ps extracted). Gate groups of 24 registers instead of 36 meet the skew limit and cut the insertion delay to 363.5 ps on placement parasitics, but not on global-route parasitics (403.2 ps and 104.1 ps), and they put the copies of the tracker's gates into the routing patch (run 013), so they are not taken. Also, 353 pins exceed the slew limit at the slow corner, the hold ECO on the routed database (`make eco-hold`) is written but has not run, and the cell count is above the planned 50,000 because the RTL needs more cells per tracker entry than planned while depth 32 misses the throughput target. Run 012 routed with `DETAILED_ROUTE_END_ITERATION=6` on the make command line, so that the rest of the flow could follow in the time; `make final` alone routes until the router stops.
 
 ## Known weaknesses
 
