@@ -4,7 +4,7 @@ Coucal-HA is one home-agent and snoop-filter slice of a 24-slice CPU-GPU server 
 
 ![A0 routed](runs/012-first-routed.png)
 
-The picture is the GDS of run 012: directory macros in the north row, bank 0 west and bank 1 east, with their logic channels between them, the deferred-queue pair in the south strip, and the M8 and M9 supply mesh over all of it.
+The picture is the GDS of run 012 with every layer shown: directory macros in the north row, bank 0 west and bank 1 east, with their logic channels between them, and the deferred-queue pair in the south strip.
 
 ## Status
 
