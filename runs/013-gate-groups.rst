@@ -73,3 +73,15 @@ The figures for 36 are those of run 011. On routed wires the smaller groups
 give neither a shorter insertion delay nor a smaller spread, and they cost
 setup, so the committed 36 stays. Where the 22 ps that placement
 parasitics showed went is not traced yet.
+
+The committed flow's own global route of the rebuilt tree (36, with the
+reorder fix, on 6 threads) came out worse than run 011's, on the same
+placement::
+
+    Global route clock: 8903 clk sinks, arrival min 306.1 mean 356.2 max 413.1 ps (slow)
+    Global route timing: setup WNS -33.0 ps, TNS -461.4 ps (slow), hold WNS -10.1 ps, TNS -10.1 ps (fast)
+
+against 404.0 ps, -2.0 ps and +5.2 ps in run 011. The tree and its repair
+differ from run 011's only by the nine loads that the fix keeps on their
+flops and by the thread count; which of the two moved the repair is not
+traced yet.
