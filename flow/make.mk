@@ -75,8 +75,8 @@ check-floorplan: $(FLOW_RESULTS)/3_3_place_gp.odb
 	$(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
 
 # The floorplan check must reject a bad case: a turned macro, the clock pin
-# on the wrong edge, signal routing allowed on M8, a square die and one pin
-# moved along its edge
+# on the wrong edge, signal routing allowed on M8, a square die, one pin
+# moved along its edge and a cut chain, and still trace a buffered chain
 check-floorplan-selftest: $(FLOW_RESULTS)/3_3_place_gp.odb
 	$(ORFS) run RUN_SCRIPT=$(COUCAL_TOP)/tests/cases/floorplan_bad.tcl RUN_LOG_NAME_STEM=selftest_bad_case
 	! $(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/check_floorplan.tcl RUN_LOG_NAME_STEM=selftest_check \
@@ -87,6 +87,8 @@ check-floorplan-selftest: $(FLOW_RESULTS)/3_3_place_gp.odb
 	grep -q "^FAIL: outline die" $(FLOW_LOGS)/selftest_check.log
 	grep -q "^FAIL: pin order of" $(FLOW_LOGS)/selftest_check.log
 	grep -q "^  pin ms_rsp_in_valid at south M5 .*, expected south M5 " $(FLOW_LOGS)/selftest_check.log
+	grep -q "^FAIL: chain 4: 0 flops in .* to nowhere" $(FLOW_LOGS)/selftest_check.log
+	grep -q "^PASS: chain 2: [0-9]* flops in clk from scan_in\[2\] to scan_out\[2\]" $(FLOW_LOGS)/selftest_check.log
 	@echo "check-floorplan-selftest: the bad case was rejected as expected"
 
 # Routing, fill, final report and GDS

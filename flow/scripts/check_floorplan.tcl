@@ -316,6 +316,34 @@ set stitched 0
 foreach inst $scan_flops {
   if {[[$inst findITerm SI] getNet] ne "NULL"} { incr stitched }
 }
+
+# Find the next scan flop or output port behind a shift net
+# Electrical and hold repair put buffers into the shift path, so on a routed
+# database the next flop or the scan_out port can sit behind a few of them.
+proc scan_successor {net} {
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} { return [list port [$bterm getName]] }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* $master]} {
+        return [list flop $inst]
+      }
+      if {[string match BUF* $master] || [string match HB* $master]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} { lappend pending $output }
+      }
+    }
+  }
+  return {}
+}
+
 if {$stitched == 0} {
   puts "NOTE: chains not stitched yet, [llength $scan_flops] scan flops"
 } else {
@@ -327,26 +355,25 @@ if {$stitched == 0} {
     set domains {}
     set length 0
     set last ""
-    while {$net ne "NULL" && [llength [$net getBTerms]] < 2} {
-      set next ""
-      foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-          set next [$iterm getInst]
-        }
+    set end ""
+    while {$net ne "NULL" && $length <= [llength $scan_flops]} {
+      set successor [scan_successor $net]
+      if {[lindex $successor 0] ne "flop"} {
+        set end [lindex $successor 1]
+        break
       }
-      if {$next eq ""} break
+      set next [lindex $successor 1]
       dict set domains [get_name [get_property [get_pins [$next getName]/CLK] clocks]] 1
       if {$last ne "" && [string match *sync_stage1* [$last getName]]} {
-        foreach end [get_fanout -from [get_pins [$last getName]/QN] -endpoints_only -flat] {
-          if {[sta::sta_to_db_inst [$end instance]] ne $next} { incr stray }
+        foreach endpoint [get_fanout -from [get_pins [$last getName]/QN] -endpoints_only -flat] {
+          if {[sta::sta_to_db_inst [$endpoint instance]] ne $next} { incr stray }
         }
       }
       set last $next
       incr length
       set net [[$next findITerm QN] getNet]
-      if {$length > [llength $scan_flops]} break
     }
-    set ends_out [expr {$net ne "NULL" && [lsearch -exact [lmap bterm [$net getBTerms] {$bterm getName}] "scan_out\[$index\]"] >= 0}]
+    set ends_out [expr {$end eq "scan_out\[$index\]"}]
     set domain [join [dict keys $domains] ,]
     result [expr {$ends_out && $domain eq [lindex $expected $index] && ![string match *sync_stage1* [$last getName]]}] \
       "chain $index: $length flops in $domain from scan_in\[$index\] to [expr {$ends_out ? "scan_out\[$index\]" : "nowhere"}]"
