@@ -2,27 +2,27 @@
 
 Coucal-HA is one home-agent and snoop-filter slice of a 24-slice CPU-GPU server chip, in ASAP7 at 850 MHz. It routes its own cluster's requests to their home slice (the line address modulo 24), and for the lines homed here it orders requests per line in a conflict tracker, looks them up in a 4,096-entry directory held in eight 256x128 SRAM macros, and sends snoops, memory requests and completions over credit-based mesh-stop channels. Deferred requests wait in two 128x64 macros. Two revisions come from one RTL tree: A0, the base, and B0, which adds read combining.
 
-![A0 routed](runs/012-first-routed.png)
+![A0 routed](runs/014-routed-fixed-netlist.png)
 
-The picture is the GDS of run 012 with every layer shown: directory macros in the north row, bank 0 west and bank 1 east, with their logic channels between them, and the deferred-queue pair in the south strip.
+The picture is the GDS of run 014 with every layer shown: directory macros in the north row, bank 0 west and bank 1 east, with their logic channels between them, and the deferred-queue pair in the south strip.
 
 ## Status
 
-A0 has been routed and run through the full `signoff` once (run 012), and is not signed off. B0 is not built yet. The block is one flat level, so there is no hierarchy to time flat. The table gives each target of the specification against the latest measured figure and the run that made it. Figures that rest on the SRAMs' typical-only timing views are estimates.
+A0 has been routed and run through the full `signoff` (run 014), and is not signed off. B0 is not built yet. The block is one flat level, so there is no hierarchy to time flat. The table gives each target of the specification against the latest measured figure and the run that made it. Figures that rest on the SRAMs' typical-only timing views are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sustained lookups per cycle | at least 0.85 | 0.898 (A0, `TRACKER_DEPTH` 36) | testbench `workload`, slice 11 |
 | Lookup latency without contention | at most 8 cycles | 7 or 8 cycles in every case | testbench `latency` |
-| Setup at SS, 0.63 V, 100 C, 5% OCV | slack at least 0 | -2.0 ps after repair on global-route parasitics; -82.4 ps routed and extracted (`signoff`), 520 endpoints | runs 011, 012 |
-| Hold at FF | slack at least 0 | +5.2 ps after repair on global-route parasitics; -3.7 ps routed and extracted (`signoff`), three SRAM write-data pins | runs 011, 012 |
-| Utilization | 51% (A0) | 51.3% at placement; 56.3% routed, without taps | runs 007, 012 |
+| Setup at SS, 0.63 V, 100 C, 5% OCV | slack at least 0 | -33.0 ps after repair on global-route parasitics; -112.7 ps routed and extracted (`signoff`), 775 endpoints | run 014 |
+| Hold at FF | slack at least 0 | -10.1 ps after repair on global-route parasitics; -2.3 ps routed and extracted (`signoff`), two scan inputs | run 014 |
+| Utilization | 51% (A0) | 51.3% at placement; 57.1% routed | runs 007, 014 |
 | Outline | about 3:2 | die 216.0 by 133.9 um (1.61), frozen | run 007 |
-| Placed cells | about 50,000 | 53,504 at placement, 57,666 routed | runs 011, 012 |
-| SLVT share | at most 28% | 3.4% of 57,666 (the clock tree) | run 012 |
-| Clock insertion, skew | at most 350 ps, 80 ps | 405.6 ps, 102.2 ps (extracted) | run 012 |
-| Routing | M1 to M7, no global-route overflow | no overflow at global routing; 1,671 router violations after seven iterations, 1,571 of them in one patch of the tracker | runs 011, 012 |
-| Static IR drop | within 2% per rail | not measured: the workload fails on the netlist of run 012 | run 012 |
+| Placed cells | about 50,000 | 53,504 at placement, 57,829 routed | runs 011, 014 |
+| SLVT share | at most 28% | 3.4% of 57,829 (the clock tree) | run 014 |
+| Clock insertion, skew | at most 350 ps, 80 ps | 415.4 ps, 102.9 ps (extracted) | run 014 |
+| Routing | M1 to M7, no global-route overflow | no overflow at global routing; 1,925 router violations after seven iterations, 1,747 of them in one patch of the tracker | run 014 |
+| Static IR drop | within 2% per rail | 1.37% VDD, 1.32% VSS (estimate, 62.3 mW) | run 014 |
 | Coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | CI |
 | Mutants caught | 26 of 30, 14 of 20 in control logic | 26 of 30, 20 of 20 | CI |
 
@@ -30,7 +30,7 @@ The RTL is frozen at commit 1863695, and the outline with it: a die of 216.000 b
 
 What is closed: the interface and specification, the protocol models (`make model`), the full A0 RTL at its chosen depth, the self-checking testbench and reference model with all 12 runs passing under `signoff`, coverage and the mutation check, the constraints of both modes, placed timing within 5% of the period (run 007), and the flow through the clock tree and timing repair with its floorplan, power-grid, scan and clock-tree scripts, with make targets on to GDS and the full sign-off. What is open stands in `signoff/pending` with its figure and reason.
 
-Open: the routed database of run 012 was built with a scan reorder that moved nine functional loads onto other flops, so its netlist fails `equiv`, `rtl` and every testbench run on the netlist, and power and IR drop could not be measured. The reorder is fixed, and the tree stage built again with it passes `equiv`, the scan shift and all 24 netlist runs of the testbench, but it has not been routed again. Detailed routing leaves 1,671 violations after seven iterations, nearly all in one patch of the south strip where the tracker's line comparators meet the clock gates of all tracker entries and the buffers under them, and that patch also holds the 89 shorts and the deck markers that `signoff` finds and the worst setup paths (-82.4 ps). The clock tree misses both of its targets (405.6 ps and 102.2 ps extracted). Gate groups of 24 registers instead of 36 meet the skew limit and cut the insertion delay to 363.5 ps on placement parasitics, but not on global-route parasitics (403.2 ps and 104.1 ps), and they put the copies of the tracker's gates into the routing patch (run 013), so they are not taken. Also, 353 pins exceed the slew limit at the slow corner, the hold ECO on the routed database (`make eco-hold`) is written but has not run, and the cell count is above the planned 50,000 because the RTL needs more cells per tracker entry than planned while depth 32 misses the throughput target. Run 012 routed with `DETAILED_ROUTE_END_ITERATION=6` on the make command line, so that the rest of the flow could follow in the time; `make final` alone routes until the router stops.
+Open: the routed database of run 014 passes `equiv`, all 24 netlist runs of the testbench, the scan shift and the four-state check, and its power and static IR drop are within the limit, but the `rtl` check still finds 88 registers of the RTL without a partner in the netlist, with 668 registers and three outputs that it cannot match through them. Detailed routing leaves 1,925 violations after seven iterations, 1,747 of them in one patch of the south strip where the tracker's line comparators meet the clock gates of all tracker entries and the BUFx24 subtrees under them, and that patch also holds the 80 shorts and the deck markers that `signoff` finds. Setup misses by 112.7 ps and hold by 2.3 ps after routing, the clock misses both of its targets (415.4 ps and 102.9 ps extracted), 25 clock pins exceed the clock-slew limit at the typical corner, 386 pins exceed the slew limit at the slow corner, and the routed utilization is 57.1%. The hold ECO on the routed database (`make eco-hold`) is written but has not run, and the cell count is above the planned 50,000 because the RTL needs more cells per tracker entry than planned while depth 32 misses the throughput target. Run 014 routed with `DETAILED_ROUTE_END_ITERATION=6` on the make command line, so that the rest of the flow could follow in the time; `make final` alone routes until the router stops.
 
 ## Known weaknesses
 
