@@ -26,7 +26,11 @@ export ASAP7_USE_VT   = LVT RVT SLVT
 export ADDER_MAP_FILE =
 # FSM extraction is left out: it ran for more than 20 minutes on the bank
 # and tracker state without ending, and the RTL's encodings are kept.
-export SYNTH_ARGS     = -noabc -nofsm
+# -nordff leaves the ingress buffer reads asynchronous, as the RTL has them.
+# Otherwise the memory pass copies each read pointer into an address register
+# with no name, which the rtl check cannot pair with the RTL.
+export SYNTH_ARGS     = -noabc -nofsm -nordff
+export SYNTH_CANONICALIZE_TCL = $(COUCAL_ROOT)/flow/scripts/keep_registers.tcl
 export ABC_AREA       = 0
 
 # Macros

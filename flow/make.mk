@@ -39,7 +39,8 @@ place: $(FLOW_REPORTS)/3_3_checks.rpt
 dplace: $(FLOW_RESULTS)/3_place.odb
 
 # Synthesis
-$(FLOW_RESULTS)/1_synth.odb: $(RTL_FILES) $(COUCAL_FLOW)/config.mk $(COUCAL_TOP)/constraints/func.sdc
+$(FLOW_RESULTS)/1_synth.odb: $(RTL_FILES) $(COUCAL_FLOW)/config.mk $(COUCAL_TOP)/constraints/func.sdc \
+    $(FLOW_SCRIPTS)/keep_registers.tcl
 	@echo "synth: $(REVISION) from $(words $(RTL_FILES)) RTL files"
 	$(ORFS) clean_synth
 	$(ORFS) synth
