@@ -69,10 +69,19 @@ export PDN_TCL             = $(COUCAL_ROOT)/flow/scripts/pdn.tcl
 export PLACE_DENSITY         = 0.62
 export POST_GLOBAL_PLACE_TCL = $(COUCAL_ROOT)/flow/scripts/scan_stitch.tcl
 
+# Electrical repair
+# Every slew and capacitance repair aims 25% under Liberty's limits. On run
+# 012 the extracted wires carried 18% more capacitance than the global
+# route's estimate over the block, and 28% more on the nets that then missed
+# the 320 ps slew limit at the slow corner, with the same length and
+# resistance.
+export SLEW_MARGIN = 25
+export CAP_MARGIN  = 25
+
 # Clock tree
 # pre_cts.tcl buffers the clock at its pin, splits the large clock gates and
 # takes the SRAM clock pins off the tree; post_cts.tcl hangs those on the
-# register tree and repairs timing.
+# register tree, each through a buffer of its own, and repairs timing.
 export PRE_CTS_TCL            = $(COUCAL_ROOT)/flow/scripts/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(COUCAL_ROOT)/flow/scripts/post_cts.tcl
@@ -80,13 +89,24 @@ export POST_CTS_TCL           = $(COUCAL_ROOT)/flow/scripts/post_cts.tcl
 # above the leaves.
 export CLOCK_WIRE_LAYER       = M6
 export CLOCK_INPUT_CELL       = BUFx24_ASAP7_75t_L
-export CLOCK_GATE_CELL        = ICGx4DC_ASAP7_75t_L
-export CLOCK_GATE_SINKS       = 36
+# Each copy of a clock gate drives its group of registers directly, so the
+# gate is the small ICGx5: its clock pin loads the tree with 2.2 fF against
+# 5.9 fF for ICGx4DC, at half the area, and with a dozen registers on its
+# output it is about 6 ps slower at the slow corner.
+export CLOCK_GATE_CELL        = ICGx5_ASAP7_75t_L
+export CLOCK_GATE_SINKS       = 12
+export CLOCK_GATE_REACH       = 40
 export CLOCK_MACRO_REACH      = 30
-# The arguments replace the flow's defaults, so those are repeated.
+export CLOCK_MACRO_BUFFER     = BUFx12f_ASAP7_75t_SL
+# The arguments replace the flow's defaults, so those are repeated. The tree
+# builder gives the clock gates a tree of their own and clusters them as it
+# does macros, four to a buffer within up to 168 um. The gates now stand
+# among their registers (565 of them in run 015), and eight to a buffer
+# within 40 um halves the buffers of that tree and keeps its leaf wires short.
 export CTS_ARGS               = -sink_clustering_enable -balance_levels -repair_clock_nets \
                                 -root_buf BUFx24_ASAP7_75t_L \
-                                -buf_list "BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L"
+                                -buf_list "BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L" \
+                                -macro_clustering_size 8 -macro_clustering_max_diameter 40
 export CLOCK_INSERTION_LIMIT  = 350
 export CLOCK_SKEW_LIMIT       = 80
 export SLVT_SHARE_LIMIT       = 28
@@ -101,9 +121,11 @@ export MAX_ROUTING_LAYER     = M7
 # clock pin; the leaf nets take the signal layers.
 export MIN_CLK_ROUTING_LAYER = M6
 # The global router's capacity is set again ahead of global routing, so
-# that placement keeps the platform's figures.
+# that placement keeps the platform's figures. After the route's timing
+# repair, post_global_route.tcl repairs slew and capacitance once more and
+# reports the clock on the routed wires.
 export PRE_GLOBAL_ROUTE_TCL     = $(COUCAL_ROOT)/flow/scripts/global_route_layers.tcl
-export POST_GLOBAL_ROUTE_TCL    = $(COUCAL_ROOT)/flow/scripts/report_clock_grt.tcl
+export POST_GLOBAL_ROUTE_TCL    = $(COUCAL_ROOT)/flow/scripts/post_global_route.tcl
 export ROUTING_LAYER_ADJUSTMENTS = M2 0.25 M3 0.10 M4 0.10 M5 0.10 M6 0.10 M7 0.10
 
 # Final report and GDS

@@ -99,7 +99,8 @@ check-floorplan-selftest: $(FLOW_RESULTS)/3_3_place_gp.odb
 route: $(FLOW_RESULTS)/5_route.odb
 final: $(FLOW_RESULTS)/6_final.gds
 
-$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_SCRIPTS)/global_route_layers.tcl
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_SCRIPTS)/global_route_layers.tcl \
+    $(FLOW_SCRIPTS)/post_global_route.tcl $(FLOW_SCRIPTS)/report_clock_grt.tcl
 	$(ORFS) do-5_1_grt
 
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb

@@ -88,21 +88,61 @@ dict for {iterm pin} $registers {
 set mean [expr {$mean / [dict size $registers]}]
 puts [format "Clock tree: %d leaf nets reach registers through buffers alone, mean register arrival %.1f ps" [llength $leaves] $mean]
 
-# Hang each SRAM clock pin on a nearby leaf net
-# Among the leaf nets whose driver lies within CLOCK_MACRO_REACH of the pin,
+# Collect the taps for the SRAMs
+# Each leaf net is a tap, and so is the net at its driver's input. The
+# SRAM's own buffer below adds about one buffer delay, so the net one level
+# above a leaf usually clocks the SRAM nearest the register mean.
+set taps $leaves
+foreach leaf $leaves {
+  lassign $leaf net driver
+  foreach iterm [$driver getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    set pin [get_pins [$driver getName]/[[$iterm getMTerm] getName]]
+    lappend taps [list [$iterm getNet] $driver [get_property $pin arrival_max_rise]]
+  }
+}
+
+# Buffer each SRAM clock pin
+# The pin loads 25 fF. Hung straight on a leaf net, it sat at the far end of
+# up to CLOCK_MACRO_REACH of signal-layer wire and saw 63 to 81 ps of clock
+# slew at the typical corner against 60 ps (run 012). The buffer starts at
+# the pin, and detailed placement moves it into the channel beside the SRAM.
+global clock_macro_pins
+set macro_buffer_master [$db findMaster $::env(CLOCK_MACRO_BUFFER)]
+if {$macro_buffer_master eq "NULL"} {
+  error "Clock tree: no cell $::env(CLOCK_MACRO_BUFFER) for the SRAM clock buffers"
+}
+set macro_inputs {}
+foreach entry $clock_macro_pins {
+  lassign $entry inst_name pin_name
+  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  set buffer [odb::dbInst_create $block $macro_buffer_master ${inst_name}_clock_buffer]
+  $buffer setSourceType NETLIST
+  set net [odb::dbNet_create $block ${inst_name}_clock]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  set box [$iterm getBBox]
+  $buffer setLocation [$box xCenter] [$box yCenter]
+  $buffer setPlacementStatus PLACED
+  dict set macro_inputs $entry [$buffer findITerm A]
+}
+
+# Hang each SRAM clock buffer
+# Among the taps whose leaf driver lies within CLOCK_MACRO_REACH of the pin,
 # the one that will clock the SRAM closest to the register mean is taken.
-# The pin and its wire delay the leaf, so a second pass corrects for the
-# delay seen on the first.
-proc hang_macro_pin {iterm leaves mean extra reach} {
+# The buffer and its wire add to the tap's arrival, so a second pass
+# corrects for the delay seen on the first.
+proc hang_macro_pin {iterm taps mean extra reach} {
   set box [$iterm getBBox]
   set best ""
-  foreach leaf $leaves {
-    lassign $leaf net driver arrival sinks
+  foreach tap $taps {
+    lassign $tap net driver arrival
     lassign [$driver getLocation] x y
     set distance [expr {abs($x - [$box xCenter]) + abs($y - [$box yCenter])}]
     set score [expr {$distance <= $reach ? abs($arrival + $extra - $mean) : 1e6 + $distance}]
     if {$best eq "" || $score < $best_score} {
-      set best $leaf
+      set best $tap
       set best_score $score
     }
   }
@@ -115,22 +155,20 @@ proc hang_macro_pin {iterm leaves mean extra reach} {
 
 set dbu [$block getDbUnitsPerMicron]
 set reach [expr {$::env(CLOCK_MACRO_REACH) * $dbu}]
-global clock_macro_pins
 set hung {}
 foreach entry $clock_macro_pins {
-  lassign $entry inst_name pin_name
-  set iterm [[$block findInst $inst_name] findITerm $pin_name]
-  dict set hung $entry [hang_macro_pin $iterm $leaves $mean 0.0 $reach]
+  dict set hung $entry [hang_macro_pin [dict get $macro_inputs $entry] $taps $mean 0.0 $reach]
 }
 estimate_parasitics -placement
 foreach entry $clock_macro_pins {
   lassign $entry inst_name pin_name
-  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  set iterm [dict get $macro_inputs $entry]
   set extra [expr {[get_property [get_pins $inst_name/$pin_name] arrival_max_rise] - [lindex [dict get $hung $entry] 2]}]
-  lassign [hang_macro_pin $iterm $leaves $mean $extra $reach] net driver arrival sinks
+  lassign [hang_macro_pin $iterm $taps $mean $extra $reach] net driver arrival
   lassign [$driver getLocation] x y
-  puts [format "Clock tree: %s/%s on %s with %d registers at %.1f ps, %.1f ps more at the pin, driver at %.1f %.1f um" \
-    $inst_name $pin_name [$net getName] $sinks $arrival $extra [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  puts [format "Clock tree: %s/%s through %s on %s with %d loads at %.1f ps, %.1f ps more at the pin, leaf driver at %.1f %.1f um" \
+    $inst_name $pin_name $::env(CLOCK_MACRO_BUFFER) [$net getName] [expr {[llength [$net getITerms]] - 1}] $arrival $extra \
+    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
 estimate_parasitics -placement
 
@@ -139,11 +177,19 @@ estimate_parasitics -placement
 read_sdc $::env(COUCAL_FUNC_SDC)
 estimate_parasitics -placement
 
-# Order each scan chain by clock branch, then buffer the longer shift wires
-# that the new order gives
+# Order each scan chain by clock branch
 source [file join [file dirname [info script]] scan_reorder.tcl]
 estimate_parasitics -placement
-repair_design
+
+# Repair slew and capacitance
+# The repair takes the flow's margins and buffers the longer shift wires of
+# the new order and the enables of the moved clock gates. Test mode is freed
+# for it: the flow holds the port low, the resizer leaves a constant net
+# alone, and run 012 then showed 481 ps at the slow corner on the
+# unbuffered test_mode net.
+unset_case_analysis [get_ports test_mode]
+repair_design_helper
+set_case_analysis 0 [get_ports test_mode]
 estimate_parasitics -placement
 
 # Report timing before repair

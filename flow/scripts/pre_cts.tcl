@@ -55,15 +55,74 @@ foreach gate [$block getInsts] {
 }
 puts "Clock tree: $gates clock gates on $::env(CLOCK_GATE_CELL)"
 
-# Split the clock gates of many registers
-# A gate that drives hundreds of registers needs a deep tree of its own, and
-# the tree builder delays every other branch to match it. Each copy of such a
-# gate takes one group of nearby registers, so that every gate sits at the
-# leaf level. The groups come from halving the register set across its
-# longer side until each holds at most CLOCK_GATE_SINKS registers.
-proc split_sinks {sinks limit} {
-  if {[llength $sinks] <= $limit} {
-    return [list $sinks]
+# Find the SRAMs between a gate's registers
+# A group of registers is split at an SRAM that they face from two opposite
+# sides, unless some of them lie past the SRAM's ends, where a wire can go
+# round. The bank registers sit in the channels between the SRAMs, and in
+# run 012 a group with registers in two channels got leaf nets that ran 40 um
+# across two SRAMs, with up to 113 ps of clock slew at the typical corner
+# against 60 ps.
+set ::macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend ::macro_boxes [$inst getBBox]
+  }
+}
+
+proc split_at_macro {sinks} {
+  foreach box $::macro_boxes {
+    foreach axis {0 1} {
+      if {$axis == 0} {
+        lassign [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]] low high across_low across_high
+      } else {
+        lassign [list [$box yMin] [$box yMax] [$box xMin] [$box xMax]] low high across_low across_high
+      }
+      set before {}
+      set after {}
+      set facing_before 0
+      set facing_after 0
+      set beside 0
+      foreach sink $sinks {
+        set location [[$sink getInst] getLocation]
+        set along [lindex $location $axis]
+        set across [lindex $location [expr {1 - $axis}]]
+        set facing [expr {$across >= $across_low && $across <= $across_high}]
+        if {$along >= $low && $along <= $high} {
+          set beside 1
+          break
+        }
+        if {$along < $low} {
+          lappend before $sink
+          incr facing_before $facing
+        } else {
+          lappend after $sink
+          incr facing_after $facing
+        }
+      }
+      if {!$beside && $facing_before && $facing_after} {
+        return [list $before $after]
+      }
+    }
+  }
+  return {}
+}
+
+# Split the clock gates by location
+# The registers of one tracker entry lie all over the tracker, since
+# placement keeps the same address bit of every entry together. A gate at the
+# middle of its registers put every entry's gate near one point, and the tree
+# builder gave every gated net the same two levels of BUFx24 over the same
+# box, so the buffers of all the entries stacked at the same few points among
+# the comparators. Instead, every gate's registers are halved across the
+# longer side of their box until each group holds at most CLOCK_GATE_SINKS
+# registers within CLOCK_GATE_REACH um, and each group gets a copy of the
+# gate on the register nearest the group's middle. Gates of hundreds of
+# registers end up split the same way, and no gate stays beside its enable
+# logic, away from its registers.
+proc split_sinks {sinks limit reach} {
+  set sides [split_at_macro $sinks]
+  if {[llength $sides]} {
+    return [concat [split_sinks [lindex $sides 0] $limit $reach] [split_sinks [lindex $sides 1] $limit $reach]]
   }
   set xs {}
   set ys {}
@@ -74,7 +133,12 @@ proc split_sinks {sinks limit} {
   }
   set xs [lsort -integer $xs]
   set ys [lsort -integer $ys]
-  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+  set width [expr {[lindex $xs end] - [lindex $xs 0]}]
+  set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+  if {[llength $sinks] < 2 || ([llength $sinks] <= $limit && max($width, $height) <= $reach)} {
+    return [list $sinks]
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
   set keyed {}
   foreach sink $sinks {
     lappend keyed [list [lindex [[$sink getInst] getLocation] $axis] $sink]
@@ -85,13 +149,45 @@ proc split_sinks {sinks limit} {
   set high {}
   foreach pair [lrange $keyed 0 [expr {$half - 1}]] { lappend low [lindex $pair 1] }
   foreach pair [lrange $keyed $half end] { lappend high [lindex $pair 1] }
-  return [concat [split_sinks $low $limit] [split_sinks $high $limit]]
+  return [concat [split_sinks $low $limit $reach] [split_sinks $high $limit $reach]]
 }
 
+# Find the register nearest the middle of a group
+# Copies of different gates whose groups share a middle then stand on
+# different registers, and detailed placement finds each a site nearby.
+proc group_spot {group} {
+  set x 0
+  set y 0
+  foreach sink $group {
+    lassign [[$sink getInst] getLocation] sink_x sink_y
+    set x [expr {$x + $sink_x}]
+    set y [expr {$y + $sink_y}]
+  }
+  set x [expr {$x / [llength $group]}]
+  set y [expr {$y / [llength $group]}]
+  set best ""
+  foreach sink $group {
+    lassign [[$sink getInst] getLocation] sink_x sink_y
+    set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best [list $sink_x $sink_y]
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# Split every gate and skip its gated nets in the tree
+# The tree builder leaves the gated nets alone, so that each copy drives its
+# registers directly and the gated branches are as deep as the register tree.
+# The nets go to the tree builder as database objects, through the command
+# that set_cts_config -skip_nets calls.
 set limit $::env(CLOCK_GATE_SINKS)
+set reach [expr {round($::env(CLOCK_GATE_REACH) * $dbu)}]
 set gates 0
+set split 0
 set copies 0
-set moved 0
+set direct 0
 foreach gate [$block getInsts] {
   if {![string match ICG* [[$gate getMaster] getName]]} continue
   set gated [[$gate findITerm GCLK] getNet]
@@ -99,26 +195,10 @@ foreach gate [$block getInsts] {
   foreach iterm [$gated getITerms] {
     if {[$iterm isInputSignal]} { lappend sinks $iterm }
   }
-  if {[llength $sinks] <= $limit} {
-    # A gate of few registers moves next to them, so that its gated net is
-    # short. Placement put many of the tracker's gates beside their enable
-    # logic, up to 100 um away, and global routing then took those nets
-    # round about on M2 and M3.
-    set x 0
-    set y 0
-    foreach sink $sinks {
-      lassign [[$sink getInst] getLocation] sink_x sink_y
-      set x [expr {$x + $sink_x}]
-      set y [expr {$y + $sink_y}]
-    }
-    if {[llength $sinks]} {
-      $gate setLocation [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]
-      incr moved
-    }
-    continue
-  }
+  if {[llength $sinks] == 0} continue
   incr gates
-  set groups [split_sinks $sinks $limit]
+  set groups [split_sinks $sinks $limit $reach]
+  if {[llength $groups] > 1} { incr split }
   foreach group [lrange $groups 1 end] {
     incr copies
     set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_split_$copies]
@@ -129,27 +209,20 @@ foreach gate [$block getInsts] {
     set net [odb::dbNet_create $block [$gated getName]_split_$copies]
     $net setSigType CLOCK
     [$copy findITerm GCLK] connect $net
-    set x 0
-    set y 0
     foreach sink $group {
-      lassign [[$sink getInst] getLocation] sink_x sink_y
-      set x [expr {$x + $sink_x}]
-      set y [expr {$y + $sink_y}]
       $sink disconnect
       $sink connect $net
     }
-    $copy setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+    $copy setLocation {*}[group_spot $group]
     $copy setPlacementStatus PLACED
+    cts::set_skip_clock_nets $net
+    incr direct
   }
-  # Move the original gate to the centre of the group that it keeps
-  set x 0
-  set y 0
-  foreach sink [lindex $groups 0] {
-    lassign [[$sink getInst] getLocation] sink_x sink_y
-    set x [expr {$x + $sink_x}]
-    set y [expr {$y + $sink_y}]
-  }
-  $gate setLocation [expr {$x / [llength [lindex $groups 0]]}] [expr {$y / [llength [lindex $groups 0]]}]
+  $gate setLocation {*}[group_spot [lindex $groups 0]]
+  $gated setSigType CLOCK
+  cts::set_skip_clock_nets $gated
+  incr direct
 }
-puts "Clock tree: $gates clock gates of more than $limit registers split into $copies more copies, $moved others moved next to their registers"
+puts "Clock tree: $gates clock gates, $split of them split into $copies more copies, groups of at most $limit registers within $::env(CLOCK_GATE_REACH) um"
+puts "Clock tree: $direct gated nets left to their gates, without buffers"
 detailed_placement

@@ -1,0 +1,44 @@
+# After global routing
+
+# Repair slew and capacitance again
+# The route's own electrical repair runs before its timing repair, and the
+# global route of A0 still had 30 pins over the slew limit at the end, five
+# of them on test_mode. Test mode is freed for this repair: the flow holds
+# it low, the resizer leaves a constant net alone, and sign-off checks its
+# slew all the same.
+estimate_parasitics -global_routing
+unset_case_analysis [get_ports test_mode]
+repair_design_helper
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_final_repair.rpt
+set_case_analysis 0 [get_ports test_mode]
+estimate_parasitics -global_routing
+
+# Report what is left
+set slew_count [sta::max_slew_violation_count]
+set capacitance_count [sta::max_capacitance_violation_count]
+puts "Global route repair: $slew_count pins over their slew limit, $capacitance_count over their capacitance limit"
+if {$slew_count || $capacitance_count} {
+  report_check_types -max_slew -max_capacitance -violators
+}
+
+# Report the slowest clock edges
+# Sign-off holds these pins to 60 ps at the typical corner. The flow times
+# the slow corner, where the same wires read 5 to 11% slower, so a pin
+# counted here may still pass at sign-off.
+set clock_slews {}
+foreach pin [all_registers -clock_pins] {
+  lappend clock_slews [list [get_property $pin slew_max] [get_full_name $pin]]
+}
+set clock_slews [lsort -real -decreasing -index 0 $clock_slews]
+set slow_edges 0
+foreach entry $clock_slews {
+  if {[lindex $entry 0] > 60.0} { incr slow_edges }
+}
+puts "Global route clock: $slow_edges of [llength $clock_slews] clock pins above 60 ps at the slow corner"
+foreach entry [lrange $clock_slews 0 4] {
+  puts [format "  %-50s %6.1f ps" [lindex $entry 1] [lindex $entry 0]]
+}
+
+source [file join [file dirname [info script]] report_clock_grt.tcl]

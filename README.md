@@ -20,7 +20,7 @@ A0 has been routed and run through the full `signoff` (run 014), and is not sign
 | Outline | about 3:2 | die 216.0 by 133.9 um (1.61), frozen | run 007 |
 | Placed cells | about 50,000 | 53,504 at placement, 57,829 routed | runs 011, 014 |
 | SLVT share | at most 28% | 3.4% of 57,829 (the clock tree) | run 014 |
-| Clock insertion, skew | at most 350 ps, 80 ps | 415.4 ps, 102.9 ps (extracted) | run 014 |
+| Clock insertion, skew | at most 350 ps, 80 ps | 415.4 ps, 102.9 ps (extracted); 357.1 ps and a spread of 83.6 ps at global route with the gates among their registers | runs 014, 015 |
 | Routing | M1 to M7, no global-route overflow | no overflow at global routing; 1,925 router violations after seven iterations, 1,747 of them in one patch of the tracker | run 014 |
 | Static IR drop | within 2% per rail | 1.37% VDD, 1.32% VSS (estimate, 62.3 mW) | run 014 |
 | Coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | CI |
@@ -30,7 +30,7 @@ The RTL is frozen at commit 1863695, and the outline with it: a die of 216.000 b
 
 What is closed: the interface and specification, the protocol models (`make model`), the full A0 RTL at its chosen depth, the self-checking testbench and reference model with all 12 runs passing under `signoff`, coverage and the mutation check, the constraints of both modes, placed timing within 5% of the period (run 007), and the flow through the clock tree and timing repair with its floorplan, power-grid, scan and clock-tree scripts, with make targets on to GDS and the full sign-off. What is open stands in `signoff/pending` with its figure and reason.
 
-Open: the routed database of run 014 passes `equiv`, all 24 netlist runs of the testbench, the scan shift and the four-state check, and its power and static IR drop are within the limit, but the `rtl` check still finds 88 registers of the RTL without a partner in the netlist, with 668 registers and three outputs that it cannot match through them. Detailed routing leaves 1,925 violations after seven iterations, 1,747 of them in one patch of the south strip where the tracker's line comparators meet the clock gates of all tracker entries and the BUFx24 subtrees under them, and that patch also holds the 80 shorts and the deck markers that `signoff` finds. Setup misses by 112.7 ps and hold by 2.3 ps after routing, the clock misses both of its targets (415.4 ps and 102.9 ps extracted), 25 clock pins exceed the clock-slew limit at the typical corner, 386 pins exceed the slew limit at the slow corner, and the routed utilization is 57.1%. The hold ECO on the routed database (`make eco-hold`) is written but has not run, and the cell count is above the planned 50,000 because the RTL needs more cells per tracker entry than planned while depth 32 misses the throughput target. Run 014 routed with `DETAILED_ROUTE_END_ITERATION=6` on the make command line, so that the rest of the flow could follow in the time; `make final` alone routes until the router stops.
+Open: the routed database of run 014 passes `equiv`, all 24 netlist runs of the testbench, the scan shift and the four-state check, and its power and static IR drop are within the limit. Its `rtl` check fails only on registers that it cannot pair, because synthesis merged registers that the RTL holds twice. Synthesis now keeps them apart, and the check passes on the synthesized netlist (run 016). Detailed routing leaves 1,925 violations after seven iterations, 1,747 of them in one patch of the south strip where the tracker's line comparators meet the clock gates of all tracker entries and the BUFx24 subtrees under them, and that patch also holds the 80 shorts and the deck markers that `signoff` finds. Setup misses by 112.7 ps and hold by 2.3 ps after routing, the clock misses both of its targets (415.4 ps and 102.9 ps extracted), 25 clock pins exceed the clock-slew limit at the typical corner, 386 pins exceed the slew limit at the slow corner, and the routed utilization is 57.1%. The committed tree stage now splits every clock gate into copies among its registers, with no buffers below them, buffers each SRAM clock pin, and repairs slew and capacitance with a 25% margin (run 015). On global-route parasitics that takes the subtree buffers out of the patch, meets setup and hold, clears the slew misses, and brings the latest clock arrival to 357.1 ps, but 63 clock pins of the tracker's line registers stay above 60 ps at the slow corner, and none of it has been detail-routed yet. The hold ECO on the routed database (`make eco-hold`) is written but has not run, and the cell count is above the planned 50,000 because the RTL needs more cells per tracker entry than planned while depth 32 misses the throughput target. Run 014 routed with `DETAILED_ROUTE_END_ITERATION=6` on the make command line, so that the rest of the flow could follow in the time; `make final` alone routes until the router stops.
 
 ## Known weaknesses
 
@@ -40,7 +40,8 @@ Open: the routed database of run 014 passes `equiv`, all 24 netlist runs of the 
 * The protocol models leave out the reset epoch, B0 and uncorrectable ECC errors, and the deadlock of eviction and request entries was not reproduced at the models' size.
 * The SRAM macros stay enabled during scan shift, so a shift rewrites directory and deferred-queue words with whatever the shifting address and data hold. The directory sweep after the next core reset restores a valid directory.
 * The testbench's snoop round passes a sequencer that leaves its round-robin mask in place after loading an entry from the decide stage. A port-trace comparison found that fault in the RTL before run 005, which has since been fixed, but the round cannot see it.
-* Moving the clock gates to their registers lengthens their enable wires: the worst setup path before repair at global routing is an eviction gate's enable, at -212 ps (run 011), which repair brings to -0.2 ps with little margin.
+* Splitting the clock gates into copies among their registers makes each gate enable drive several copies: an eviction gate's enable reaches four copies over 150 um. Setup before repair at global routing is -85.7 ps (run 015), and repair closes it with little margin.
+* The RTL holds a few registers twice (`request_looked` and `request_cmp_due` in the tracker, the selector's destination bits and the line's low bits, `running` and the released core reset). Synthesis keeps both copies of each (`keep_registers.tcl`, run 016), 38 flip-flops in all, so that the `rtl` check can pair every register of the RTL.
 * Ordering the scan chains by leaf clock net lengthens the shift wiring from 20 to 36 mm between flops (run 011).
 * The global placer raises any target density below 0.63 to a uniform 0.63 on this outline, so the placement has no slack to spread a crowded region: a target of 0.56 gave the same placement.
 * The scan shift check cannot see a functional load moved between flops, and passed on the faulty netlist of run 012; only `equiv` and the netlist runs of the testbench found it.

@@ -25,4 +25,5 @@ on the macros' typical-only views, so every figure is an estimate.
 | [012](012-first-routed.rst) | routed (seven router iterations), GDS, full `signoff` | -82.4 (extracted) | -12.24 | -3.7 (extracted) | none (global route) | 1,671 router violations, 127 deck markers | 9,123 (without taps) | 57,666 | 56.3% (without taps) |
 | [013](013-gate-groups.rst) | global route, gate groups of 24 (not taken) | -30.6 (global route) | -0.30 | +0.1 (global route) | none (global route) | not run | not read | 56,970 (after the tree) | not read |
 | [014](014-routed-fixed-netlist.rst) | routed (seven router iterations), GDS, full `signoff` | -112.7 (extracted) | -22.95 | -2.3 (extracted) | none (global route) | 1,925 router violations, 154 deck markers | 9,267 | 57,829 | 57.1% |
+| [015](015-gates-among-registers.rst) | global route, clock gates split among their registers, SRAM clock buffers, slew margins | +0.1 (global route) | 0.0 | +9.3 (global route) | none (global route) | not run | not read | 55,958 (after the tree) | not read |
 | [016](016-register-names.rst) | synthesis, registers kept apart for the `rtl` check | not run | not run | not run | not run | not run | not read | 53,065 (synthesis) | not read |
