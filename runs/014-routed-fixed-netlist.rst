@@ -49,7 +49,9 @@ Sign-off
     open: rtl, routing, drc, lvs, slack, clocks, electrical
 
 ``gatesim``, ``equiv``, ``power`` and ``ir`` failed only because their
-pending rows had nothing left to hold: every check under them passed.
+pending rows had nothing left to hold: every check under them passed. A
+second run of those four with the rows taken off passed them all (``equiv``
+6 of 6, ``gatesim`` 24 of 24, ``power`` 4 of 4, ``ir`` 2 of 2).
 
 ===========  ==============================  ==============================
 check        run 012                         run 014
