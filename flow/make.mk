@@ -149,8 +149,10 @@ $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/5_1_grt.odb
 
 # Setup and hold ECOs on the filled database
 # Each script reads ECO_INPUT and writes ECO_OUTPUT with its SDC beside it,
-# both named in the results folder.
+# both named in the results folder. The fill step writes no SDC, so the
+# global route's is copied beside the filled database.
 $(FLOW_RESULTS)/5_4_eco_setup.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(call stage,eco-setup,$(FLOW_SCRIPTS)/eco_setup.tcl $(FLOW_SCRIPTS)/eco_util.tcl $(FLOW_SCRIPTS)/eco_timing.tcl)
+	cp $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_RESULTS)/5_3_fillcell.sdc
 	$(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_setup.tcl RUN_LOG_NAME_STEM=5_4_eco_setup \
 	    ECO_INPUT=5_3_fillcell.odb ECO_OUTPUT=5_4_eco_setup.odb
 	test -f $(FLOW_RESULTS)/5_4_eco_setup.sdc

@@ -27,15 +27,13 @@ eco_note "loaded, [eco_format [eco_figures]], $violations_before router violatio
 # would then fail.
 remove_fillers
 set snapshot [eco_snapshot]
-source [file join $eco_scripts global_route_layers.tcl]
+eco_route_layers
 log_cmd global_route -start_incremental
 set arguments [list -hold -verbose -hold_margin $margin \
   -max_buffer_percent [expr {[env_var_exists_and_non_empty ECO_HOLD_BUFFER_PERCENT] ? $::env(ECO_HOLD_BUFFER_PERCENT) : 2}]]
 append_env_var arguments SETUP_SLACK_MARGIN -setup_margin 1
 append_env_var arguments MATCH_CELL_FOOTPRINT -match_cell_footprint 0
-if {[catch {log_cmd repair_timing {*}$arguments} message]} {
-  eco_fail "hold repair: $message"
-}
+eco_repair {*}$arguments
 eco_note "repaired, estimated [eco_format [eco_figures]]"
 
 # Delay the inputs that repair left
@@ -48,14 +46,18 @@ set delay_cells 0
 for {set round 1} {$round <= $rounds} {incr round} {
   set inserted 0
   set left 0
+  # List the misses first: each insertion frees the paths that STA found.
+  set misses {}
   foreach path [find_timing_paths -path_delay min -scenes fast -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
-    set pin [get_property $path endpoint]
+    lappend misses [get_property $path endpoint] [get_property $path slack]
+  }
+  foreach {pin slack} $misses {
     set iterm [sta::sta_to_db_pin $pin]
     if {$iterm eq "NULL"} {
       incr left
       continue
     }
-    set deficit [expr {$margin - [get_property $path slack]}]
+    set deficit [expr {$margin - $slack}]
     if {[get_property $pin slack_max] < 3.0 * $deficit + 20.0} {
       incr left
       continue
@@ -83,15 +85,18 @@ set after [eco_write_unchecked]
 eco_summary $before $after $violations_before $violations_after
 
 # Keep the result if it is no worse
+# Paths that the ECO left alone read some hundredths of a ps apart on the new
+# extraction, so each limit is given half a ps.
+set tolerance 0.5
 set failures {}
 if {$violations_after > $violations_before} {
   lappend failures "router violations rose from $violations_before to $violations_after"
 }
 set setup_floor [expr {min([dict get $before setup_wns], 0.0)}]
-if {[dict get $after setup_wns] < $setup_floor} {
+if {[dict get $after setup_wns] < $setup_floor - $tolerance} {
   lappend failures [format "setup WNS %.1f ps below %.1f ps" [dict get $after setup_wns] $setup_floor]
 }
-if {[dict get $after hold_wns] < [dict get $before hold_wns]} {
+if {[dict get $after hold_wns] < [dict get $before hold_wns] - $tolerance} {
   lappend failures [format "hold WNS fell from %.1f to %.1f ps" [dict get $before hold_wns] [dict get $after hold_wns]]
 }
 eco_commit $failures

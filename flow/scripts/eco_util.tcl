@@ -93,7 +93,9 @@ proc eco_repair {args} {
   set failed [catch {log_cmd repair_timing {*}$args} message]
   rename ::design_is_routed ""
   rename ::eco_design_is_routed ::design_is_routed
-  if {$failed} {
+  if {$failed && $message eq "RSZ-0060"} {
+    eco_note "repair stopped at its buffer limit (RSZ-0060), inserted buffers kept"
+  } elseif {$failed} {
     eco_fail "repair_timing $args: $message"
   }
 }
@@ -206,10 +208,29 @@ proc eco_clear_wires {snapshot} {
   eco_note "$moved cells moved by legalization, [dict size $touched] nets touched, wires taken off $cleared"
 }
 
+# Set the global route's layers and keep the spacing rules that it takes off
+proc eco_route_layers {} {
+  set ::eco_rules {}
+  foreach net [[ord::get_db_block] getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL"} {
+      lappend ::eco_rules [$net getName] [$rule getName]
+    }
+  }
+  source [file join $::eco_scripts global_route_layers.tcl]
+}
+
 # Route the touched nets, fill and connect the supplies
 proc eco_route {} {
   log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/${::eco_stem}_congestion.rpt
   eco_note "global route done"
+
+  # Give the spacing rules back for the detailed router
+  set block [ord::get_db_block]
+  foreach {name rule} $::eco_rules {
+    [$block findNet $name] setNonDefaultRule [$block findNonDefaultRule $rule]
+  }
+  eco_note "spacing rules given back to [expr {[llength $::eco_rules] / 2}] nets"
 
   set arguments {}
   append_env_var arguments dbProcessNode -db_process_node 1
