@@ -77,9 +77,11 @@ registers, max                453.7           463.1            430.3
 
 The group trunk's column is the committed tree stage routed the same way.
 
-Neither form meets the 350 ps insertion limit or the 80 ps skew limit on
-the global route, and neither is better than the group trunk by a margin
-that would survive the route's repair. The committed trunk is unchanged.
+Routing the trunk last narrowed the spread at the registers from 130 to
+96 ps and left the mean where it was, with wires on M2 to M4 that the
+extraction would make slower still. Neither form meets the 350 ps
+insertion limit or the 80 ps skew limit on the global route, so the
+committed trunk is unchanged.
 
 What is left
 ------------
