@@ -69,5 +69,5 @@ Not run
 One placement seed each; neither the tree stage nor the flow's global-route
 stage ran on the west pair, so whether the tree stage's repair recovers the
 60 ps and whether the route reaches no overflow there is not known. The
-change is not in the flow yet, because it would rerun A0 from its
-floorplan while A0's detailed route of run 025 is pending.
+west pair is taken into the flow for B0 (``DEFER_PLACEMENT``), and A0 keeps
+the centred pair.

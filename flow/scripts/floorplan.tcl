@@ -148,8 +148,24 @@ set small_width [um [$small getWidth]]
 set strip_top [expr {$row_y - $::env(MACRO_ROWS_HALO_Y)}]
 set defer_y [expr {round((($core_y0 + $strip_top) / 2 - [um [$small getHeight]] / 2) / 0.048) * 0.048}]
 set center_x [expr {round(($core_x0 + $core_x1) / 2 / 0.054) * 0.054}]
-place [dict get $defer 0] [expr {$center_x - $small_width}] $defer_y R0
-place [dict get $defer 1] $center_x $defer_y MY
+switch $::env(DEFER_PLACEMENT) {
+  middle {
+    place [dict get $defer 0] [expr {$center_x - $small_width}] $defer_y R0
+    place [dict get $defer 1] $center_x $defer_y MY
+  }
+  west {
+    # End the pair 2.5 um short of bank 1
+    # Centred, the pair sits under bank 1's first SRAM and leaves that column
+    # M2 and M4 only above and below it. Here the western macro's centre
+    # stays within the 20 um of the core middle that the check allows.
+    set defer_x [expr {round(($gap_x1 - 2.5 - 2 * $small_width) / 0.054) * 0.054}]
+    place [dict get $defer 0] $defer_x $defer_y R0
+    place [dict get $defer 1] [expr {$defer_x + $small_width}] $defer_y MY
+  }
+  default {
+    error "Floorplan: DEFER_PLACEMENT must be middle or west, not $::env(DEFER_PLACEMENT)"
+  }
+}
 
 # Pins
 proc ports {pattern} {
