@@ -25,7 +25,7 @@ Clocks
      - east edge, 20.316 um from the south edge, M4
      - the ring node and scan chain 8
 
-The ``clk`` pin sits at the southwest corner, where the chip's clock spine enters each slice. Inside the block the clock is buffered at the pin by a BUFx24 and runs as a trunk of large buffers on M6 and M7 to a root at the middle of the tap buffers, one tap for each region of registers or clock gates (34 regions in run 019). The root drives eight group buffers (run 022), each group buffer feeds up to five branch buffers, one per tap, and a balanced tree is built below each tap. The trunk nets are routed at double spacing. Each SRAM clock pin hangs on the register tree through a buffer. The specification gives the structure and its reasons (section Floorplan).
+The ``clk`` pin sits at the southwest corner, where the chip's clock spine enters each slice. Inside the block the clock is buffered at the pin by a BUFx24 and runs as a trunk of large buffers on M6 and M7 to a root placed so that the longest path from the pin through the root to a group buffer is shortest, and from there to the tap buffers, one tap for each region of registers or clock gates (34 regions in run 019). The root drives eight group buffers (run 022), each group buffer feeds up to five branch buffers, one per tap, and a balanced tree is built below each tap. The trunk nets are routed at double spacing. Each SRAM clock pin hangs on the register tree through a buffer. The specification gives the structure and its reasons (section Floorplan).
 
 The top level balances all 24 slices against an insertion delay of at most 350 ps and a skew of at most 80 ps inside the slice. Both are measured at the slow corner from the ``clk`` pin to the register and SRAM clock pins, as the latest rising arrival and as the spread between the earliest and latest arrival.
 
@@ -69,8 +69,20 @@ The top level balances all 24 slices against an insertion delay of at most 350 p
      - 377.2
      - 335.2
      - 110.6
+   * - trunk balanced on estimated wires, root moved, the current flow (run 028)
+     - after the tree stage, estimated from the placement
+     - 322.0
+     - 298.0
+     - 281.8
+     - 40.3
+   * - the same tree (run 028)
+     - global route, without repair
+     - 463.0
+     - 409.6
+     - 380.6
+     - 82.4
 
-Only run 014 was measured on extracted parasitics, and it missed both limits. The current trunk meets them on the placement's estimate but misses both on its global route, where the trunk's branches lose their balance (run 023). No target applies to ``ring_clk``, and its insertion delay and skew have not been measured. Its tree is built by the tree builder alone.
+Only run 014 was measured on extracted parasitics, and it missed both limits. Until run 028 the tree stage balanced the trunk on bare pins, so the figures of runs 019 and 022 describe trees whose balance did not hold on wires. The current trunk meets both limits on the placement's estimate, but on the global route every register arrives more than 100 ps later and the spread is just over the limit (run 028). No target applies to ``ring_clk``, and its insertion delay and skew have not been measured. Its tree is built by the tree builder alone.
 
 Pins
 ----
@@ -314,7 +326,7 @@ Hand-off views and status
 
 ``make handoff`` writes the views of one revision from its final database: GDS, abstract LEF, Liberty at the slow and fast corners, netlists, SPEF, the standalone constraints of both modes, the pin order and the timing reports. Their contents and limits are described in the hand-off views document.
 
-Neither revision is signed off. A0 was last routed and taken through the full sign-off on an earlier netlist (run 014). The current A0 netlist routes globally without overflow at run 014's capacity, but its detailed route was stopped after two passes and its clock misses both targets on the global route (run 023). It has no routed database and therefore no full hand-off yet. B0 has been taken through its tree stage, and its global route overflows (run 024). Views of an earlier stage can still be written, as the hand-off views document describes (section Earlier stages). ``signoff/pending`` lists each open item with its figure. The main ones are:
+Neither revision is signed off. A0 was last routed and taken through the full sign-off on an earlier netlist (run 014). The current A0 netlist routes globally without overflow at run 014's capacity, its detailed route was stopped after eight passes with 2,794 violations left (run 025), and its clock misses both targets on the global route (run 028). It has no routed database and therefore no full hand-off yet. B0 has been taken through its tree stage, and its global route overflowed (run 024) until its deferred-queue pair was moved west (run 027). Views of an earlier stage can still be written, as the hand-off views document describes (section Earlier stages). ``signoff/pending`` lists each open item with its figure. The main ones are:
 
 .. list-table::
    :header-rows: 1
@@ -323,7 +335,7 @@ Neither revision is signed off. A0 was last routed and taken through the full si
    * - Item
      - Latest figure
    * - routing
-     - 1,923 router violations after seven iterations (run 014), and the current netlist routed globally without overflow, 22,484 router violations after two passes, stopped (run 023)
+     - 1,923 router violations after seven iterations (run 014), and the current netlist routed globally without overflow, 2,794 router violations after eight passes, stopped (runs 023 and 025)
    * - deck markers, shorts
      - 154 markers in seven rules and 80 shorts, in the same patch (run 014)
    * - setup at SS

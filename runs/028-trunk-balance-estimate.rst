@@ -60,5 +60,16 @@ stage estimates, because the tree stage prices every clock wire as M6
 while the leaf nets route on M2 to M5 and the trunk's long wires detour
 (run 026). Neither target is met on the global route.
 
+Building the tree for M4 wires
+------------------------------
+
+To see whether the tree builder should price its wires nearer the layers
+that the leaf nets take, the last column was built again with
+``CLOCK_WIRE_LAYER = M4`` (everything else alike). The tree stage then
+estimated 363.4 ps of insertion and 54.3 ps of skew (mean register arrival
+338.1 ps), and the global route gave 436.0, 473.5 and 524.0 ps at the
+registers (min, mean, max). The tree builder puts in more levels for the
+slower wires, and they cost more than the wires gain, so M6 stays.
+
 The flow's own global-route stage, with its repair, was started on the
 last column; its figures are not part of this record.
