@@ -326,7 +326,7 @@ Hand-off views and status
 
 ``make handoff`` writes the views of one revision from its final database: GDS, abstract LEF, Liberty at the slow and fast corners, netlists, SPEF, the standalone constraints of both modes, the pin order and the timing reports. Their contents and limits are described in the hand-off views document.
 
-Neither revision is signed off. A0 was last routed and taken through the full sign-off on an earlier netlist (run 014). The current A0 netlist routes globally without overflow at run 014's capacity, its detailed route was stopped after eight passes with 2,794 violations left (run 025), and its clock misses both targets on the global route (run 028). It has no routed database and therefore no full hand-off yet. B0 has been taken through its tree stage, and its global route overflowed (run 024) until its deferred-queue pair was moved west (run 027). Views of an earlier stage can still be written, as the hand-off views document describes (section Earlier stages). ``signoff/pending`` lists each open item with its figure. The main ones are:
+Neither revision is signed off. A0 was last routed and taken through the full sign-off on an earlier netlist (run 014). The current A0 netlist routes globally without overflow at run 014's capacity, its detailed route was stopped after nine passes with 2,048 violations left (run 025), and its clock misses both targets on the global route (run 028). It has no routed database and therefore no full hand-off yet. B0 has been taken through its tree stage, and its global route overflowed (run 024) until its deferred-queue pair was moved west (run 027). Views of an earlier stage can still be written, as the hand-off views document describes (section Earlier stages). ``signoff/pending`` lists each open item with its figure. The main ones are:
 
 .. list-table::
    :header-rows: 1
@@ -335,7 +335,7 @@ Neither revision is signed off. A0 was last routed and taken through the full si
    * - Item
      - Latest figure
    * - routing
-     - 1,923 router violations after seven iterations (run 014), and the current netlist routed globally without overflow, 2,794 router violations after eight passes, stopped (runs 023 and 025)
+     - 1,923 router violations after seven iterations (run 014), and the current netlist routed globally without overflow, 2,048 router violations after nine passes, stopped (runs 023 and 025)
    * - deck markers, shorts
      - 154 markers in seven rules and 80 shorts, in the same patch (run 014)
    * - setup at SS

@@ -30,15 +30,16 @@ pass       violations  minutes
 5          4,322       17
 6          3,289       13
 7          2,794       12
+8          2,048       13
 =========  ==========  ========
 
-After the eighth pass (7 in the table, which counts from 0 as the router does) the
-violations were still shorts and end-of-line keep-outs on M2 to M4, as in
-the first pass::
+After the ninth pass (8 in the table, which counts from 0 as the router
+does) the violations were still shorts and end-of-line keep-outs on M2 to
+M4, as in the first pass::
 
-    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6
-    Short                0    320     21    219      8    156      4     35      0     16      0
-    eolKeepOut           0    399      0    303      0    400      0     90      0     15      0
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    Short                0    248     17    147      2     99      2     20      0     10      0      0
+    eolKeepOut           0    309      0    181      0    307      0     66      0     15      0      3
 
 Run 014's route had 1,925 after its seventh pass, 1,747 of them in one
 patch of the tracker. Where this route's violations stand was not read,
@@ -47,8 +48,8 @@ since the router writes its violation report only when it ends.
 Not run
 -------
 
-The route was stopped before the router ended, and a stopped route keeps no
-database, so the ECO stages, the final stage, extraction and ``signoff``
+The route was stopped in its tenth pass, before the router ended, to free
+the machine for a CI run, and a stopped route keeps no database, so the ECO stages, the final stage, extraction and ``signoff``
 did not run on it. The clock of this database is the trunk that run 028
 found balanced on bare pins, so its figures would not have served the
 clock targets in any case.

@@ -63,11 +63,26 @@ macros west and pulls the ingress registers off the south-west strip, so
 the worst paths now run from the tracker to the ingress
 (``u_tracker.fresh_entry_valid`` to ``u_ingress.req_head_reader``).
 
+Tree stage
+----------
+
+The west pair was then taken through the tree stage from commit 4043ff6
+(floorplan, placement and tree again, 4 threads). The stage's repair
+closed the setup that placement had left::
+
+    Clock tree: root at 103.1 43.1 um, 8 groups, 28 branches, longest path 247.0 um
+    Clock tree: before repair, setup WNS -98.8 ps, TNS -8956.0 ps (slow), hold WNS -48.8 ps (fast)
+    Clock tree: after repair, setup WNS -1.6 ps, TNS -1.6 ps (slow), hold WNS 8.6 ps (fast)
+
 Not run
 -------
 
-One placement seed each; neither the tree stage nor the flow's global-route
-stage ran on the west pair, so whether the tree stage's repair recovers the
-60 ps and whether the route reaches no overflow there is not known. The
+One placement seed each. A global route of the west pair's tree with
+``runs/trunk_route.tcl`` (20 congestion iterations, 4 threads) still ended
+with congestion (GRT-0115), and the script did not print how much, so it
+now routes with ``-verbose``. The clock on that route arrived at the
+registers between 386.6 and 541.1 ps (mean 464.8 ps), far outside both
+clock limits. The flow's own global-route stage has not run on the west
+pair's tree. The
 west pair is taken into the flow for B0 (``DEFER_PLACEMENT``), and A0 keeps
 the centred pair.

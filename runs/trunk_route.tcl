@@ -39,14 +39,14 @@ if {$order eq "last"} {
     }
   }
   puts "Trunk route: [expr {[llength $held] / 2}] trunk loads held back"
-  global_route -congestion_iterations 20 -allow_congestion
+  global_route -congestion_iterations 20 -allow_congestion -verbose
   global_route -start_incremental
   foreach {iterm net} $held {
     $iterm connect $net
   }
   global_route -end_incremental
 } else {
-  global_route -congestion_iterations 20 -allow_congestion
+  global_route -congestion_iterations 20 -allow_congestion -verbose
 }
 estimate_parasitics -global_routing
 

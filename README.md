@@ -8,7 +8,7 @@ The picture is run 014's routed A0 database, cells only: the eight directory mac
 
 ## Status
 
-Neither revision is signed off. A0 was last routed to GDS and run through the full `signoff` in run 014. Since then its RTL and clock trunk have changed. The new A0 netlist routes globally without overflow at run 014's capacity (run 023), and its detailed route, run without an iteration cap, fell from 50,312 violations to 2,794 over eight passes and was still falling when it was stopped (run 025), so no routed figure of the new netlist is given yet. The tree stage had balanced the clock trunk on bare pins, because a resized buffer loses its wire parasitics until the next estimate (run 028). Balanced on estimated wires and with its root moved toward the clock pin, the trunk gives 322.0 ps of insertion and 40.3 ps of skew on the tree stage's estimate, but 463.0 ps with a spread of 82.4 ps on the global route, against 350 ps and 80 ps (run 028). The ECO stages ran on a small routed test block and were fixed there, but not yet on the block. B0's RTL, testbench and message model are built. Its global route overflowed in the block's narrowest east-west cut, where bank 1's first SRAM and a deferred-queue macro stood one above the other (run 024); with the deferred-queue pair moved west the placed database overflows 96 times after 30 iterations instead of 6,933 (run 027), and the tree stage closes setup on it. The block is one flat level, so there is no hierarchy to time flat. Figures that rest on the SRAMs' typical-only timing views are estimates.
+Neither revision is signed off. A0 was last routed to GDS and run through the full `signoff` in run 014. Since then its RTL and clock trunk have changed. The new A0 netlist routes globally without overflow at run 014's capacity (run 023), and its detailed route, run without an iteration cap, fell from 50,312 violations to 2,048 over nine passes and was still falling when it was stopped (run 025), so no routed figure of the new netlist is given yet. The tree stage had balanced the clock trunk on bare pins, because a resized buffer loses its wire parasitics until the next estimate (run 028). Balanced on estimated wires and with its root moved toward the clock pin, the trunk gives 322.0 ps of insertion and 40.3 ps of skew on the tree stage's estimate, but 463.0 ps with a spread of 82.4 ps on the global route, against 350 ps and 80 ps (run 028). The ECO stages ran on a small routed test block and were fixed there, but not yet on the block. B0's RTL, testbench and message model are built. Its global route overflowed in the block's narrowest east-west cut, where bank 1's first SRAM and a deferred-queue macro stood one above the other (run 024); with the deferred-queue pair moved west the placed database overflows 96 times after 30 iterations instead of 6,933 (run 027), and the tree stage closes setup on it. The block is one flat level, so there is no hierarchy to time flat. Figures that rest on the SRAMs' typical-only timing views are estimates.
 
 | Target | Specification | A0 | B0 |
 |---|---|---|---|
@@ -21,7 +21,7 @@ Neither revision is signed off. A0 was last routed to GDS and run through the fu
 | Placed cells | measured size | 53,071 at placement (run 019), 57,829 routed (run 014) | 60,502 at placement (run 021) |
 | SLVT share | at most 28% | 3.4% (run 014) | not built |
 | Clock insertion, skew | at most 350 ps, 80 ps | 415.4 ps, 102.9 ps extracted (run 014); on the new netlist 322.0 ps, 40.3 ps after the tree stage and 463.0 ps, 82.4 ps on the global route (run 028) | tree built, not measured (run 024) |
-| Routing | M1 to M7, clean | 1,925 router violations after seven iterations (run 014); the new netlist routes globally without overflow at run 014's capacity (run 023), 2,794 router violations after eight passes, still falling when stopped (run 025) | global route overflows 8,232 times at run 014's capacity (run 024); on placement, 96 overflow with the deferred-queue pair moved west (run 027) |
+| Routing | M1 to M7, clean | 1,925 router violations after seven iterations (run 014); the new netlist routes globally without overflow at run 014's capacity (run 023), 2,048 router violations after nine passes, still falling when stopped (run 025) | global route overflows 8,232 times at run 014's capacity (run 024); on placement, 96 overflow with the deferred-queue pair moved west (run 027) |
 | Static IR drop | within 2% per rail | 1.37% VDD, 1.32% VSS (estimate, 62.3 mW, run 014) | not built |
 | Coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | 100% of lines, 99.8% of branches |
 | Mutants caught | 85% of the general draw, 70% in control logic | 26 of 30, 20 of 20 | 26 of 30, 19 of 20 (one surviving mutant in the attach test) |
