@@ -25,7 +25,7 @@ Clocks
      - east edge, 20.316 um from the south edge, M4
      - the ring node and scan chain 8
 
-The ``clk`` pin sits at the southwest corner, where the chip's clock spine enters each slice. Inside the block the clock is buffered at the pin by a BUFx24 and runs as a trunk of large buffers on M6 and M7 to a root placed so that the longest path from the pin through the root to a group buffer is shortest, and from there to the tap buffers, one tap for each region of registers or clock gates (34 regions in run 019). The root drives eight group buffers (run 022), each group buffer feeds up to five branch buffers, one per tap, and a balanced tree is built below each tap. The trunk nets are routed at double spacing. Each SRAM clock pin hangs on the register tree through a buffer. The specification gives the structure and its reasons (section Floorplan).
+The ``clk`` pin sits at the southwest corner, where the chip's clock spine enters each slice. Inside the block the clock is buffered at the pin by a BUFx24 and runs as a trunk of large buffers on M6 and M7 to a root at the middle of the tap buffers, one tap for each region of registers or clock gates (34 regions in run 019). The root drives eight group buffers (run 022), each group buffer feeds up to five branch buffers, one per tap, and a balanced tree is built below each tap. The trunk nets are routed at double spacing. Each SRAM clock pin hangs on the register tree through a buffer. The specification gives the structure and its reasons (section Floorplan).
 
 The top level balances all 24 slices against an insertion delay of at most 350 ps and a skew of at most 80 ps inside the slice. Both are measured at the slow corner from the ``clk`` pin to the register and SRAM clock pins, as the latest rising arrival and as the spread between the earliest and latest arrival.
 
@@ -69,7 +69,7 @@ The top level balances all 24 slices against an insertion delay of at most 350 p
      - 377.2
      - 335.2
      - 110.6
-   * - trunk balanced on estimated wires, root moved, the current flow (run 028)
+   * - trunk balanced on estimated wires, root moved, not taken (run 028)
      - after the tree stage, estimated from the placement
      - 322.0
      - 298.0
@@ -81,8 +81,14 @@ The top level balances all 24 slices against an insertion delay of at most 350 p
      - 409.6
      - 380.6
      - 82.4
+   * - the same tree (run 028)
+     - end of the flow's global-route stage
+     - 540.1
+     - 461.5
+     - 403.0
+     - 137.1
 
-Only run 014 was measured on extracted parasitics, and it missed both limits. Until run 028 the tree stage balanced the trunk on bare pins, so the figures of runs 019 and 022 describe trees whose balance did not hold on wires. The current trunk meets both limits on the placement's estimate, but on the global route every register arrives more than 100 ps later and the spread is just over the limit (run 028). No target applies to ``ring_clk``, and its insertion delay and skew have not been measured. Its tree is built by the tree builder alone.
+Only run 014 was measured on extracted parasitics, and it missed both limits. The tree stage balances the trunk on bare pins from its second sizing pass on, because a resized buffer loses its wire parasitics until the next estimate, so the balance of runs 019 and 022 does not hold on wires (run 028). The current trunk meets both limits on the placement's estimate but misses both on its global route (run 023). Balancing it on estimated wires, with its root moved toward the pin, came out worse at the end of the flow's global-route stage, so it was not taken (run 028). No target applies to ``ring_clk``, and its insertion delay and skew have not been measured. Its tree is built by the tree builder alone.
 
 Pins
 ----
@@ -326,7 +332,7 @@ Hand-off views and status
 
 ``make handoff`` writes the views of one revision from its final database: GDS, abstract LEF, Liberty at the slow and fast corners, netlists, SPEF, the standalone constraints of both modes, the pin order and the timing reports. Their contents and limits are described in the hand-off views document.
 
-Neither revision is signed off. A0 was last routed and taken through the full sign-off on an earlier netlist (run 014). The current A0 netlist routes globally without overflow at run 014's capacity, its detailed route was stopped after nine passes with 2,048 violations left (run 025), and its clock misses both targets on the global route (run 028). It has no routed database and therefore no full hand-off yet. B0 has been taken through its tree stage, and its global route overflowed (run 024) until its deferred-queue pair was moved west (run 027). Views of an earlier stage can still be written, as the hand-off views document describes (section Earlier stages). ``signoff/pending`` lists each open item with its figure. The main ones are:
+Neither revision is signed off. A0 was last routed and taken through the full sign-off on an earlier netlist (run 014). The current A0 netlist routes globally without overflow at run 014's capacity, its detailed route was stopped after nine passes with 2,048 violations left (run 025), and its clock misses both targets on the global route (runs 023 and 028). It has no routed database and therefore no full hand-off yet. B0 has been taken through its tree stage, and its global route overflowed (run 024) until its deferred-queue pair was moved west (run 027). Views of an earlier stage can still be written, as the hand-off views document describes (section Earlier stages). ``signoff/pending`` lists each open item with its figure. The main ones are:
 
 .. list-table::
    :header-rows: 1

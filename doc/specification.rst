@@ -229,7 +229,7 @@ The outline is about 3 wide by 2 high. Utilization is a floorplan figure: the st
 
 The eight directory macros stand in one row along the north edge, 84 um of the core height. Bank 0 takes the west half and bank 1 the east half. In each bank the macros form two mirrored pairs, pins facing a shared channel, backs abutting. Each channel holds its pair's read registers, ECC check, bypass multiplexers and write-data path. The cluster pins, the selector, the decision unit and the snoop sequencer sit in the gap between the banks. The loops lie just south of their banks, the tracker and the deferred-queue pair in the middle of the south strip, and ingress and egress along the south edge beside their pins. In B0 the deferred-queue pair ends 2.5 um short of bank 1, about 14 um west of the middle, because centred it stood under bank 1's first SRAM and B0's global route overflowed in that column (run 027). The ring logic stands at the east edge. Mesh pins are grouped by channel in the order of the data flow.
 
-Signals route on M1 to M7. The grid has M1 and M2 rails, M5 and M6 straps, M7 straps under the M8 and M9 mesh, and the M9 straps are the block's supply pins. Macro grids join the SRAMs' M4 supply pins. The clock is buffered at its pin in the southwest corner and runs as a trunk of large buffers on M6 and M7. The trunk's sinks are split into regions by location: each logic channel of the macro row is one region, and the south strip is halved along its longer side until each part holds about as many sinks as a channel. Registers and clock gates get separate regions, so that each tap drives one kind of load. Each region has a tap buffer at the middle of its sinks. The taps are halved by location into groups of at most five, and the trunk's root stands where the longest path from the input buffer through the root to a group buffer is shortest. The root drives a group buffer at the middle of each group, and every tap is reached through a branch buffer of its own beside its group buffer, so that no more than eight trunk wires leave one point. The group buffers and then the branch buffers are sized until the arrivals agree within 3 ps, or until the sizes run out, before the tree and again on the built tree, with the wires estimated again after each pass, and the tree builder builds a balanced tree below each tap. The trunk nets, from the input buffer to the taps, keep double spacing to the end (``CLOCK_TRUNK_SPACING``), and every other clock net is routed without a spacing rule. With all 34 branch buffers beside the root, their wires overflowed the global route around it at double spacing (run 019). Each clock gate is split into copies that drive at most 12 registers within 40 um, and at an SRAM between its registers, with the copy at the register nearest the group's middle. A copy is an LVT ``ICGx5``, or an ``ICGx8DC`` where its group spans more than 40 um, and its gated net gets no buffers. The clock nets above the leaves route on M6 and M7, and the tree estimates its wires as M6; the leaf nets take the signal layers. Once the tree is built, its buffers and gates take their SLVT twins, and each SRAM clock pin is hung through a buffer of its own on the tree net whose arrival is nearest the register mean. Insertion delay must stay within 350 ps and skew within 80 ps, because the top level balances all 24 slices to that figure.
+Signals route on M1 to M7. The grid has M1 and M2 rails, M5 and M6 straps, M7 straps under the M8 and M9 mesh, and the M9 straps are the block's supply pins. Macro grids join the SRAMs' M4 supply pins. The clock is buffered at its pin in the southwest corner and runs as a trunk of large buffers on M6 and M7. The trunk's sinks are split into regions by location: each logic channel of the macro row is one region, and the south strip is halved along its longer side until each part holds about as many sinks as a channel. Registers and clock gates get separate regions, so that each tap drives one kind of load. Each region has a tap buffer at the middle of its sinks. The trunk's root stands at the middle of the taps, and the taps are halved by location into groups of at most five. The root drives a group buffer at the middle of each group, and every tap is reached through a branch buffer of its own beside its group buffer, so that no more than eight trunk wires leave one point. The group buffers and then the branch buffers are sized until the arrivals agree within 3 ps, before the tree and again on the built tree, and the tree builder builds a balanced tree below each tap. The trunk nets, from the input buffer to the taps, keep double spacing to the end (``CLOCK_TRUNK_SPACING``), and every other clock net is routed without a spacing rule. With all 34 branch buffers beside the root, their wires overflowed the global route around it at double spacing (run 019). Each clock gate is split into copies that drive at most 12 registers within 40 um, and at an SRAM between its registers, with the copy at the register nearest the group's middle. A copy is an LVT ``ICGx5``, or an ``ICGx8DC`` where its group spans more than 40 um, and its gated net gets no buffers. The clock nets above the leaves route on M6 and M7, and the tree estimates its wires as M6; the leaf nets take the signal layers. Once the tree is built, its buffers and gates take their SLVT twins, and each SRAM clock pin is hung through a buffer of its own on the tree net whose arrival is nearest the register mean. Insertion delay must stay within 350 ps and skew within 80 ps, because the top level balances all 24 slices to that figure.
 
 Budgets
 -------

@@ -14,14 +14,14 @@ estimate. One swap on the tree stage's database shows it::
     estimated again       group_0/A 141.7  tap_5/A 206.9  clk_trunk 73.7 fF
 
 So from the second pass on, the trunk was balanced as bare pins, and the
-balance said nothing about the wires. ``balance_branches`` in
-``flow/scripts/pre_cts.tcl`` now estimates the wires again after every
-pass that resized a buffer.
+balance said nothing about the wires. The trial version of
+``balance_branches`` in ``flow/scripts/pre_cts.tcl`` estimated the wires
+again after every pass that resized a buffer (commit 529ea18).
 
 With the balance reading real wires, the far groups came out late by more
 than the sizes could make up, because the clock came in from the
 southwest pin to a root in the middle and went back 128 um to the
-southwest group. Two more changes went with the fix. The root now stands
+southwest group. Two more changes went with the fix in that commit. The root now stands
 where the longest path from the input buffer through the root to a group
 buffer is shortest (101.1, 37.1 um, 240 um at most, against 290 um through
 the middle), and the group buffers take every size, since each drives only
@@ -51,10 +51,9 @@ global route, spread (ps)            130.3            98.9             82.4
 of its own on the placement estimate; the committed column is run 022.)
 
 The tree is now balanced on the wires that the tree stage estimates, and
-the spread on the global route falls from 130 to 82 ps. The latest arrival
-stays near 460 ps, and the mean rises, because the early branches are now
-slowed to the late ones instead of being left early by mistake. The change
-is taken for its balance. The insertion delay is the larger miss: on the
+the spread on the probe's global route falls from 130 to 82 ps. The latest
+arrival stays near 460 ps, and the mean rises, because the early branches
+are now slowed to the late ones instead of being left early by mistake. The insertion delay is the larger miss: on the
 global route every register arrives more than 100 ps later than the tree
 stage estimates, because the tree stage prices every clock wire as M6
 while the leaf nets route on M2 to M5 and the trunk's long wires detour
@@ -71,5 +70,30 @@ estimated 363.4 ps of insertion and 54.3 ps of skew (mean register arrival
 registers (min, mean, max). The tree builder puts in more levels for the
 slower wires, and they cost more than the wires gain, so M6 stays.
 
-The flow's own global-route stage, with its repair, was started on the
-last column; its figures are not part of this record.
+The flow's global-route stage
+-----------------------------
+
+The last column was then taken through the flow's own global-route stage
+(30 congestion iterations, repair, 4 threads). The route ended without
+overflow, but every figure at the end of the stage is worse than run 023's
+for the committed trunk::
+
+    Global route clock: 8907 clk sinks, arrival min 403.0 mean 461.5 max 540.1 ps (slow)
+    Global route timing: setup WNS -164.0 ps, TNS -58781.0 ps (slow), hold WNS -46.3 ps, TNS -478.8 ps (fast)
+
+=============================  ==============  ==============
+end of the stage               run 023         run 028
+=============================  ==============  ==============
+setup repair, start            -252.5 ps       -280.0 ps
+setup repair, end              -32.0 ps        -95.8 ps
+setup WNS / TNS                -141.0 / -12.1  -164.0 / -58.8
+hold WNS                       -1.9 ps         -46.3 ps
+registers min / mean / max     335.2 / 377.2   403.0 / 461.5
+                               / 445.8         / 540.1
+=============================  ==============  ==============
+
+(TNS in ns.) The stage's repair and its incremental routes add 77 ps to
+the latest arrival that the probe's route gave, where run 023's tree came
+out 8 ps earlier than on the probe, and why was not found. The three changes are therefore taken out of
+the flow again, and the tree stage keeps balancing on bare pins, as listed
+under the known weaknesses. The fault itself stays as found.

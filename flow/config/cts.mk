@@ -24,9 +24,8 @@ export CLOCK_TAP_CELL         = BUFx24_ASAP7_75t_L
 # CLOCK_TRUNK_FANOUT taps, and the branch buffers stand beside their group
 # buffer, so that no more than a handful of trunk wires leave one point.
 export CLOCK_TRUNK_FANOUT     = 5
-# Group buffers take every size, since each drives only the branch buffers
-# beside it.
-export CLOCK_TRUNK_GROUP_SIZES = 9
+# Group buffers take the first sizes of the list only.
+export CLOCK_TRUNK_GROUP_SIZES = 5
 # The trunk's nets, from the input buffer to the taps, carry a spacing rule
 # of this name to the end; the nets below the taps carry none.
 export CLOCK_TRUNK_RULE       = clock_trunk

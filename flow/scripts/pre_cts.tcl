@@ -464,46 +464,11 @@ proc cut_branches {branches fanout} {
     [cut_branches [lrange $sorted $half end] $fanout]]
 }
 
-# Cut the taps into groups
-set groups [cut_branches $branches $::env(CLOCK_TRUNK_FANOUT)]
-set group_spots {}
-foreach group $groups {
-  set gx 0
-  set gy 0
-  foreach branch $group {
-    set gx [expr {$gx + [lindex $branch 1]}]
-    set gy [expr {$gy + [lindex $branch 2]}]
-  }
-  lappend group_spots [off_macros [expr {$gx / [llength $group]}] [expr {$gy / [llength $group]}] $margin]
-}
-
-# Place the trunk root
-# The root goes where the longest path from the input buffer through the
-# root to a group buffer is shortest, and among such points where its
-# longest wire to a group is shortest. At the middle of the taps, the clock
-# came in from the southwest corner and went back there, 290 um to the
-# southwest group against 247 um to the farthest one.
-lassign [$input_buffer getLocation] input_x input_y
-set step [expr {2 * $dbu}]
-set best {}
-for {set x [$core xMin]} {$x <= [$core xMax]} {incr x $step} {
-  for {set y [$core yMin]} {$y <= [$core yMax]} {incr y $step} {
-    set feed [expr {abs($x - $input_x) + abs($y - $input_y)}]
-    set arm 0
-    foreach spot $group_spots {
-      set arm [expr {max($arm, abs($x - [lindex $spot 0]) + abs($y - [lindex $spot 1]))}]
-    }
-    set path 0
-    foreach spot $group_spots {
-      set path [expr {max($path, $feed + abs($x - [lindex $spot 0]) + abs($y - [lindex $spot 1]))}]
-    }
-    set cost [list [expr {$path / $dbu}] $arm $x $y]
-    if {$best eq "" || [lindex $cost 0] < [lindex $best 0] || ([lindex $cost 0] == [lindex $best 0] && $arm < [lindex $best 1])} {
-      set best $cost
-    }
-  }
-}
-lassign [off_macros [lindex $best 2] [lindex $best 3] $margin] center_x center_y
+# Place the trunk root at the middle of the taps
+set xs [lsort -integer [lmap branch $branches {lindex $branch 1}]]
+set ys [lsort -integer [lmap branch $branches {lindex $branch 2}]]
+lassign [off_macros [expr {([lindex $xs 0] + [lindex $xs end]) / 2}] [expr {([lindex $ys 0] + [lindex $ys end]) / 2}] \
+  $margin] center_x center_y
 set trunk_master [$db findMaster $::env(CLOCK_TRUNK_CELL)]
 set trunk_net [clock_net $block clk_trunk]
 place_buffer $block $trunk_master clk_trunk $center_x $center_y $root_net $trunk_net
@@ -515,10 +480,17 @@ set trunk_nets [list $root_net $trunk_net]
 # buffers beside the root, their wires left one point together and the
 # global route overflowed there by hundreds of tracks at double spacing
 # (run 019).
+set groups [cut_branches $branches $::env(CLOCK_TRUNK_FANOUT)]
 set ::clock_groups {}
 set group_index 0
-foreach group $groups spot $group_spots {
-  lassign $spot gx gy
+foreach group $groups {
+  set gx 0
+  set gy 0
+  foreach branch $group {
+    set gx [expr {$gx + [lindex $branch 1]}]
+    set gy [expr {$gy + [lindex $branch 2]}]
+  }
+  lassign [off_macros [expr {$gx / [llength $group]}] [expr {$gy / [llength $group]}] $margin] gx gy
   set group_net [clock_net $block clk_group_$group_index]
   place_buffer $block $trunk_master clk_group_$group_index $gx $gy $trunk_net $group_net
   lappend trunk_nets $group_net
@@ -534,8 +506,8 @@ foreach group $groups spot $group_spots {
     [expr {$gy / double($dbu)}] [llength $group]]
   incr group_index
 }
-puts [format "Clock trunk: root at %.1f %.1f um, %d groups, %d branches, longest path %.1f um" \
-  [expr {$center_x / double($dbu)}] [expr {$center_y / double($dbu)}] [llength $groups] [llength $branches] [lindex $best 0]]
+puts [format "Clock trunk: root at %.1f %.1f um, %d groups, %d branches" [expr {$center_x / double($dbu)}] \
+  [expr {$center_y / double($dbu)}] [llength $groups] [llength $branches]]
 
 # Space the trunk wires by CLOCK_TRUNK_SPACING
 if {$::env(CLOCK_TRUNK_SPACING) > 1} {
@@ -555,10 +527,6 @@ detailed_placement
 # an early one. A buffer that would step back stays where it is. A table of
 # delays taken with every branch at one size misled the choice, because the
 # root's load and output slew change with the size.
-# A swapped master takes the wire parasitics off every net on the cell, so
-# the wires are estimated again after each pass. Without that, the trunk's
-# nets were timed as bare pins from the second pass on, and the trunk that
-# balanced within 3 ps here spread over 50 ps on the global route (run 028).
 proc balance_branches {branches sizes measure tolerance passes} {
   set db [ord::get_db]
   set block [ord::get_db_block]
@@ -602,7 +570,6 @@ proc balance_branches {branches sizes measure tolerance passes} {
     puts [format "Clock trunk: pass %d, taps from %.1f to %.1f ps, target %.1f ps, %d branch buffers resized" $pass \
       [lindex $sorted 0] [lindex $sorted end] $target $moved]
     if {$moved == 0} break
-    estimate_parasitics -placement
   }
 }
 
@@ -627,6 +594,8 @@ proc group_input_arrival {taps} {
 }
 
 # Balance the groups, then the branches in them
+# The group buffers keep the strong sizes, since each drives a long wire to
+# its branch buffers.
 set ::clock_group_sizes [lrange $::env(CLOCK_TRUNK_SIZES) 0 $::env(CLOCK_TRUNK_GROUP_SIZES)-1]
 balance_branches $::clock_groups $::clock_group_sizes group_input_arrival $::env(CLOCK_TRUNK_TOLERANCE) 10
 set ::clock_branches [lmap branch $branches {list clk_branch_[lindex $branch 0] clk_tap_[lindex $branch 0]}]

@@ -8,7 +8,7 @@ The picture is run 014's routed A0 database, cells only: the eight directory mac
 
 ## Status
 
-Neither revision is signed off. A0 was last routed to GDS and run through the full `signoff` in run 014. Since then its RTL and clock trunk have changed. The new A0 netlist routes globally without overflow at run 014's capacity (run 023), and its detailed route, run without an iteration cap, fell from 50,312 violations to 2,048 over nine passes and was still falling when it was stopped (run 025), so no routed figure of the new netlist is given yet. The tree stage had balanced the clock trunk on bare pins, because a resized buffer loses its wire parasitics until the next estimate (run 028). Balanced on estimated wires and with its root moved toward the clock pin, the trunk gives 322.0 ps of insertion and 40.3 ps of skew on the tree stage's estimate, but 463.0 ps with a spread of 82.4 ps on the global route, against 350 ps and 80 ps (run 028). The ECO stages ran on a small routed test block and were fixed there, but not yet on the block. B0's RTL, testbench and message model are built. Its global route overflowed in the block's narrowest east-west cut, where bank 1's first SRAM and a deferred-queue macro stood one above the other (run 024); with the deferred-queue pair moved west the placed database overflows 96 times after 30 iterations instead of 6,933 (run 027), and the tree stage closes setup on it. The block is one flat level, so there is no hierarchy to time flat. Figures that rest on the SRAMs' typical-only timing views are estimates.
+Neither revision is signed off. A0 was last routed to GDS and run through the full `signoff` in run 014. Since then its RTL and clock trunk have changed. The new A0 netlist routes globally without overflow at run 014's capacity (run 023), and its detailed route, run without an iteration cap, fell from 50,312 violations to 2,048 over nine passes and was still falling when it was stopped (run 025), so no routed figure of the new netlist is given yet. Its clock arrives at the registers up to 445.8 ps after the pin with a spread of 110.6 ps at the end of the global-route stage (run 023), against 350 ps and 80 ps. The tree stage balances the trunk on bare pins, because a resized buffer loses its wire parasitics until the next estimate. Balanced on estimated wires and with its root moved toward the clock pin, the trunk read 322.0 ps and 40.3 ps on the tree stage's estimate but 540.1 ps and 137.1 ps at the end of the global-route stage, so that change was not taken (run 028). The ECO stages ran on a small routed test block and were fixed there, but not yet on the block. B0's RTL, testbench and message model are built. Its global route overflowed in the block's narrowest east-west cut, where bank 1's first SRAM and a deferred-queue macro stood one above the other (run 024); with the deferred-queue pair moved west the placed database overflows 96 times after 30 iterations instead of 6,933 (run 027), and the tree stage closes setup on it. The block is one flat level, so there is no hierarchy to time flat. Figures that rest on the SRAMs' typical-only timing views are estimates.
 
 | Target | Specification | A0 | B0 |
 |---|---|---|---|
@@ -20,7 +20,7 @@ Neither revision is signed off. A0 was last routed to GDS and run through the fu
 | Outline | about 3:2, frozen | die 216.0 by 133.9 um (1.61), 28,926 um2 | the same outline and pin order |
 | Placed cells | measured size | 53,071 at placement (run 019), 57,829 routed (run 014) | 60,502 at placement (run 021) |
 | SLVT share | at most 28% | 3.4% (run 014) | not built |
-| Clock insertion, skew | at most 350 ps, 80 ps | 415.4 ps, 102.9 ps extracted (run 014); on the new netlist 322.0 ps, 40.3 ps after the tree stage and 463.0 ps, 82.4 ps on the global route (run 028) | tree built, not measured (run 024) |
+| Clock insertion, skew | at most 350 ps, 80 ps | 415.4 ps, 102.9 ps extracted (run 014); on the new netlist 338.8 ps, 62.9 ps after the tree stage (run 022) and 445.8 ps, 110.6 ps at the end of the global-route stage (run 023) | tree built, not measured (run 024) |
 | Routing | M1 to M7, clean | 1,925 router violations after seven iterations (run 014); the new netlist routes globally without overflow at run 014's capacity (run 023), 2,048 router violations after nine passes, still falling when stopped (run 025) | global route overflows 8,232 times at run 014's capacity (run 024); on placement, 96 overflow with the deferred-queue pair moved west (run 027) |
 | Static IR drop | within 2% per rail | 1.37% VDD, 1.32% VSS (estimate, 62.3 mW, run 014) | not built |
 | Coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | 100% of lines, 99.8% of branches |
@@ -44,8 +44,8 @@ What is closed: the interface and specification, the protocol models (`make mode
 * The scan shift check cannot see a functional load moved between flops, and passed on the faulty netlist of run 012; only `equiv` and the netlist runs of the testbench found it.
 * Global routing at run 014's capacity reported no overflow where run 014's detailed route left 1,747 violations, so a clean global route is a weak predictor of detailed routing in the tracker. The calibrated capacity of run 018 flagged that patch but took 28% of the horizontal capacity away and could not be met by the new netlist (run 022).
 * The global router never sees the trunk's double spacing, which returns only for the detailed router, because the global router drops the rule net by net whenever overflow is left anywhere (run 022).
-* The tree stage estimates every clock wire as M6, while the leaf nets route on the signal layers and the global route detours the trunk's long wires and puts parts of them on M2 to M5. With the trunk balanced on estimated wires, every register arrives more than 100 ps later on the global route than the tree stage estimates: 463.0 ps at the latest with a spread of 82.4 ps, against 322.0 ps and 40.3 ps (run 028). Lead buffers for the long trunk wires and routing the trunk after the other nets did not hold the trunk's balance either (run 026).
-* Until run 028 the tree stage balanced the trunk on bare pins from its second sizing pass on, because a resized buffer loses its nets' wire parasitics until the next estimate. Every tree stage before run 028, run 022's included, carries that fault. Any script that resizes cells and then reads timing without a new estimate has the same hazard.
+* The tree stage estimates every clock wire as M6, while the leaf nets route on the signal layers and the global route detours the trunk's long wires and puts parts of them on M2 to M5. Every register arrives about 100 ps later on the global route than the tree stage estimates (runs 023 and 028). Lead buffers for the long trunk wires, routing the trunk after the other nets, balancing it on estimated wires with its root moved, and building the tree for M4 wires did not bring the clock within its limits on the global route (runs 026 and 028).
+* The tree stage balances the trunk on bare pins from its second sizing pass on, because a resized buffer loses its nets' wire parasitics until the next estimate, so the balance that it reports does not hold on wires. Estimating again after each pass was tried with the root moved and came out worse at the end of the global-route stage, so the flow keeps the fault for now (run 028). Any script that resizes cells and then reads timing without a new estimate has the same hazard.
 * By the acceptance rule at most 35 of the 36 request entries are live at once, so entry 35 and its logic are never used (found through a surviving B0 mutant; not confirmed by simulation). The workload figures were measured with that rule in place.
 * The saturation arm of the 32-bit `LOOKUPS` counter needs 2^32 lookups and is the one branch that coverage leaves out.
 

@@ -38,4 +38,4 @@ on the macros' typical-only views, so every figure is an estimate.
 | [025](025-detailed-route-uncapped.rst) | detailed route of run 023 without an iteration cap, stopped | not read | not read | not read | none (run 023) | 2,048 router violations after nine passes, still falling | not read | 56,330 (run 023) | not read |
 | [026](026-trunk-leads.rst) | global route of the tree stage, trunk with a lead buffer a group and trunk routed last (neither taken) | not read | not read | not read | not read | not run | 8,261 (placement) | 53,071 (placement) | 50.9% (placement) |
 | [027](027-b0-defer-placement.rst) | B0, detailed placement and global route with the deferred-queue pair stacked or moved west (west taken) | -69.6 (west pair, detailed placement) | -3.83 | -10.4 | 166 west pair, 13,853 stack (10 iterations) | not run | not read | 60,414 (placement) | 56.7% (placement) |
-| [028](028-trunk-balance-estimate.rst) | tree stage with the trunk balanced on estimated wires and the root moved, global route without repair | +0.3 after the tree | 0.0 | +9.5 after the tree | not read | not run | not read | 55,045 (after the tree) | not read |
+| [028](028-trunk-balance-estimate.rst) | tree stage with the trunk balanced on estimated wires and the root moved, and its global-route stage (not taken) | -164.0 (global route) | -58.78 | -46.3 (global route) | none (30 iterations) | not run | not read | 55,045 (after the tree) | not read |
