@@ -129,7 +129,7 @@ check-floorplan-selftest: $(FLOW_RESULTS)/3_3_place_gp.odb
 # Routing, ECOs, final report and GDS
 # The global route stops the flow on any overflow that its last table shows,
 # so detailed routing starts only from an uncongested route.
-.PHONY: route eco-setup eco-hold final
+.PHONY: route eco-setup eco-hold final check-route-usage
 eco-setup: $(FLOW_RESULTS)/5_4_eco_setup.odb
 eco-hold: $(FLOW_RESULTS)/5_5_eco_hold.odb
 route: $(FLOW_RESULTS)/5_route.odb
@@ -145,8 +145,17 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(call stage,grt,$(FLOW_S
 	  test "$$overflow" -eq 0
 	$(call stage_done,grt)
 
+# Detailed routing starts only when no 12 um bin of the global route fills its
+# east-west layers beyond the share that detailed routing was seen to clear
+# (check_route_usage.tcl).
 $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/5_1_grt.odb
+	$(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/check_route_usage.tcl RUN_LOG_NAME_STEM=5_1_route_usage
 	$(ORFS) do-5_2_route do-5_3_fillcell
+
+# Global-route usage of 5_1_grt.odb, or of CHECK_ODB
+check-route-usage: $(if $(CHECK_ODB),,$(FLOW_RESULTS)/5_1_grt.odb)
+	$(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/check_route_usage.tcl RUN_LOG_NAME_STEM=check_route_usage \
+	    $(if $(CHECK_ODB),CHECK_ODB=$(abspath $(CHECK_ODB)))
 
 # Setup and hold ECOs on the filled database
 # Each script reads ECO_INPUT and writes ECO_OUTPUT with its SDC beside it,

@@ -38,3 +38,9 @@ export ENABLE_RESISTANCE_AWARE = 1
 # On run 014 the extraction gave 9 to 15% more wire capacitance than the
 # global route's estimate on nets above 2 fF, which carry the delay.
 export LAYER_CAPACITANCE_FACTOR = 1.10
+# Gate ahead of detailed routing
+# No 12 um bin may fill M2, M4 and M6 together beyond this share of the
+# global route's capacity at the shares above. In two router passes on two
+# routes of A0, bins at 85% or more held a median of about 600 violations,
+# and bins below it 121 or fewer (run 039).
+export ROUTE_BIN_USAGE_LIMIT = 0.85

@@ -49,3 +49,4 @@ on the macros' typical-only views, so every figure is an estimate.
 | [036](036-repair-wire-estimate.rst) | A0's global-route stage with the route's wire figures for its repairs (not taken: no effect) | -45.8 (end of the global-route stage, as run 034) | -0.20 | +7.1 (global route) | none (30 iterations, run 014's capacity) | not run | not read | 56,646 (end of the global-route stage) | 50.9% (placement) |
 | [037](037-resistance-aware-route.rst) | A0's global-route stage with resistance-aware global routing for the critical tenth of the nets (taken) | +0.6 (end of the global-route stage) | 0.00 | +10.0 (global route) | none (30 iterations, run 014's capacity) | not run | not read | 55,853 (end of the global-route stage) | 50.9% (placement) |
 | [038](038-router-probe-resistance-aware.rst) | two passes of the detailed router on run 037's route, as a probe; B0 routed globally with the same flags | not read | not read | not read | A0 none (run 037); B0 overflow | 19,792 violations after two passes, 14,207 in the tracker patch | not read | not read | not read |
+| [039](039-tracker-patch-placement.rst) | the tracker patch's cause, four placement attempts at the tree stage and bare global route (none taken), two router passes on the patch screen, and the usage gate ahead of detailed routing (taken) | -2.1 (halo), -1.5 (screen) after the tree; fences -607.9 before repair | not read | +9.7 (halo), +9.0 (screen) after the tree | run 037 none; halo none; screen 379; screen and halo 572 | screen: 32,588 violations after two passes, 4,035 in the patch, 16,082 west of it | not read | 55,180 (halo), 55,005 (screen) after the tree | not read |
