@@ -8,7 +8,7 @@ The picture is run 014's routed A0 database, cells only: the eight directory mac
 
 ## Status
 
-Neither revision is signed off. At the current commit A0 runs through the flow's global-route stage without overflow and ends it with setup met (+0.6 ps), hold at +10.0 ps, no pin over the slew limit and its clock at 252.2 to 310.6 ps, within the insertion and skew limits, on the global route's parasitics (run 037, resistance-aware global routing). It has not been through detailed routing on that route: two passes of the detailed router left 19,792 violations, 14,207 of them in the tracker's patch in the south strip (run 038; 19,939 and 12,541 on the previous route, run 035), so A0 has not been routed to the end and no figure of it is extracted. The patch is short of east-west tracks because the tracker's entries are placed bit-sliced; none of four placement changes cleared it without moving the shortage or breaking timing (run 039), and `make route` now stops ahead of detailed routing while any 12 um bin fills M2, M4 and M6 beyond 85% of the global route's capacity, which A0's route does in 19 bins (run 039). B0's global route overflows 352 times, mostly on M6 (run 031). A0 was last routed to GDS and run through the full `signoff` in run 014. Since then its RTL and clock trunk have changed. The new A0 netlist routes globally without overflow at run 014's capacity (run 023), and its detailed route, run without an iteration cap, fell from 50,312 violations to 2,048 over nine passes and was still falling when it was stopped (run 025), so no routed figure of the new netlist is given yet. Its clock arrives at the registers up to 445.8 ps after the pin with a spread of 110.6 ps at the end of the global-route stage (run 023), against 350 ps and 80 ps. The tree stage balances the trunk on bare pins, because a resized buffer loses its wire parasitics until the next estimate. Balanced on estimated wires and with its root moved toward the clock pin, the trunk read 322.0 ps and 40.3 ps on the tree stage's estimate but 540.1 ps and 137.1 ps at the end of the global-route stage, so that change was not taken (run 028). The ECO stages ran on a small routed test block and were fixed there, but not yet on the block. B0's RTL, testbench and message model are built. Its global route overflowed in the block's narrowest east-west cut, where bank 1's first SRAM and a deferred-queue macro stood one above the other (run 024); with the deferred-queue pair moved west the placed database overflows 96 times after 30 iterations instead of 6,933 (run 027), and the tree stage closes setup on it. The block is one flat level, so there is no hierarchy to time flat. Figures that rest on the SRAMs' typical-only timing views are estimates.
+Neither revision is signed off. At the current commit A0 runs through the flow's global-route stage without overflow and ends it with setup met (+0.6 ps), hold at +10.0 ps, no pin over the slew limit and its clock at 252.2 to 310.6 ps, within the insertion and skew limits, on the global route's parasitics (run 037, resistance-aware global routing). It has not been through detailed routing on that route: two passes of the detailed router left 19,792 violations, 14,207 of them in the tracker's patch in the south strip (run 038; 19,939 and 12,541 on the previous route, run 035), so A0 has not been routed to the end and no figure of it is extracted. The patch is short of east-west tracks because the tracker's entries are placed bit-sliced; none of four placement changes cleared it without moving the shortage or breaking timing (run 039), and `make route` now stops ahead of detailed routing while any 12 um bin fills M2, M4 and M6 beyond 85% of the global route's capacity, which A0's route does in 19 bins (run 039). Capping the whole south strip at 55% density in the global placement halves the router's violations after two passes (10,252) and leaves seven bins over the gate, but moves a third of the violations into the macro row's channels, so it is not taken yet (run 040). B0's global route overflows 352 times, mostly on M6 (run 031). A0 was last routed to GDS and run through the full `signoff` in run 014. Since then its RTL and clock trunk have changed. The new A0 netlist routes globally without overflow at run 014's capacity (run 023), and its detailed route, run without an iteration cap, fell from 50,312 violations to 2,048 over nine passes and was still falling when it was stopped (run 025), so no routed figure of the new netlist is given yet. Its clock arrives at the registers up to 445.8 ps after the pin with a spread of 110.6 ps at the end of the global-route stage (run 023), against 350 ps and 80 ps. The tree stage balances the trunk on bare pins, because a resized buffer loses its wire parasitics until the next estimate. Balanced on estimated wires and with its root moved toward the clock pin, the trunk read 322.0 ps and 40.3 ps on the tree stage's estimate but 540.1 ps and 137.1 ps at the end of the global-route stage, so that change was not taken (run 028). The ECO stages ran on a small routed test block and were fixed there, but not yet on the block. B0's RTL, testbench and message model are built. Its global route overflowed in the block's narrowest east-west cut, where bank 1's first SRAM and a deferred-queue macro stood one above the other (run 024); with the deferred-queue pair moved west the placed database overflows 96 times after 30 iterations instead of 6,933 (run 027), and the tree stage closes setup on it. The block is one flat level, so there is no hierarchy to time flat. Figures that rest on the SRAMs' typical-only timing views are estimates.
 
 | Target | Specification | A0 | B0 |
 |---|---|---|---|

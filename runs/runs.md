@@ -50,3 +50,4 @@ on the macros' typical-only views, so every figure is an estimate.
 | [037](037-resistance-aware-route.rst) | A0's global-route stage with resistance-aware global routing for the critical tenth of the nets (taken) | +0.6 (end of the global-route stage) | 0.00 | +10.0 (global route) | none (30 iterations, run 014's capacity) | not run | not read | 55,853 (end of the global-route stage) | 50.9% (placement) |
 | [038](038-router-probe-resistance-aware.rst) | two passes of the detailed router on run 037's route, as a probe; B0 routed globally with the same flags | not read | not read | not read | A0 none (run 037); B0 overflow | 19,792 violations after two passes, 14,207 in the tracker patch | not read | not read | not read |
 | [039](039-tracker-patch-placement.rst) | the tracker patch's cause, four placement attempts at the tree stage and bare global route (none taken), two router passes on the patch screen, and the usage gate ahead of detailed routing (taken) | -2.1 (halo), -1.5 (screen) after the tree; fences -607.9 before repair | not read | +9.7 (halo), +9.0 (screen) after the tree | run 037 none; halo none; screen 379; screen and halo 572 | screen: 32,588 violations after two passes, 4,035 in the patch, 16,082 west of it | not read | 55,180 (halo), 55,005 (screen) after the tree | not read |
+| [040](040-strip-density-cap.rst) | density caps over the south strip at global placement (E5 to E8) with the tree stage and a bare global route; two router passes on the whole-strip cap of 55% (not taken yet) | -3.0 (cap 55%), -15.5 (cap 50%) after the tree | not read | +9.4 (cap 55%), +7.9 (cap 50%) after the tree | cap 55% none, 7 gate bins over 85%; patch cap 55% 507 | cap 55%: 10,252 violations after two passes, 3,393 in the patch, 4,470 in the macro row | not read | not read | not read |
