@@ -50,7 +50,7 @@ stage = $(if $(shell $(STAGE_INPUTS) $(FLOW_RESULTS)/$(1).inputs $(COUCAL_TOP) $
 # Any other setting given on the make command line counts as an input of
 # synthesis and so of every stage, because it can reach any ORFS step. The
 # settings below only choose threads, databases and outputs.
-FLOW_RUN_SETTINGS = REVISION NUM_CORES RECORD FLOW_BUILD CHECK_ODB CHECK_SPEF TIMING_ODB \
+FLOW_RUN_SETTINGS = REVISION NUM_CORES RECORD FLOW_BUILD CHECK_ODB CHECK_SPEF TIMING_ODB ROUTE_USAGE_GATE \
                     PIN_ORDER_FILE NETLIST_FILE NETLIST_ODB NETLIST_CHAINS \
                     HANDOFF_ODB HANDOFF_PARASITICS HANDOFF_CLOCK_TREE
 FLOW_OVERRIDES = $(filter-out $(FLOW_RUN_SETTINGS), \
@@ -83,7 +83,7 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(call stage,floorp
 
 # Global placement, scan stitching and the placement checks
 $(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/2_floorplan.odb $(call stage,place,$(FLOW_SETTINGS)/place.mk \
-    $(FLOW_SCRIPTS)/scan_stitch.tcl)
+    $(FLOW_SCRIPTS)/place_screen.tcl $(FLOW_SCRIPTS)/place_stitch.tcl $(FLOW_SCRIPTS)/scan_stitch.tcl)
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	$(call stage_done,place)
 
@@ -147,9 +147,14 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(call stage,grt,$(FLOW_S
 
 # Detailed routing starts only when no 12 um bin of the global route fills its
 # east-west layers beyond the share that detailed routing was seen to clear
-# (check_route_usage.tcl).
+# (check_route_usage.tcl). ROUTE_USAGE_GATE=report routes on after a failed
+# gate and says so; it serves a run that measures whether the router clears
+# the bins over the gate, and that run's record names it.
+ROUTE_USAGE_GATE ?= stop
 $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/5_1_grt.odb
-	$(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/check_route_usage.tcl RUN_LOG_NAME_STEM=5_1_route_usage
+	@case "$(ROUTE_USAGE_GATE)" in stop|report) ;; *) echo "route: ROUTE_USAGE_GATE is stop or report"; exit 1;; esac
+	$(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/check_route_usage.tcl RUN_LOG_NAME_STEM=5_1_route_usage \
+	  $(if $(filter report,$(ROUTE_USAGE_GATE)),|| echo "route: USAGE GATE FAILED, routing on because ROUTE_USAGE_GATE=report")
 	$(ORFS) do-5_2_route do-5_3_fillcell
 
 # Global-route usage of 5_1_grt.odb, or of CHECK_ODB

@@ -23,7 +23,9 @@ export DEFER_PLACEMENT     = west
 export PDN_TCL             = $(COUCAL_ROOT)/flow/scripts/pdn.tcl
 
 # Placement density
-export PLACE_DENSITY = 0.62
+# Below what the screen over the south strip leaves (place.mk), so the
+# placer sets the density itself (0.88 in run 040's E7).
+export PLACE_DENSITY = 0.72
 
 # Routing layers
 export MIN_ROUTING_LAYER = M2
