@@ -82,7 +82,7 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(call stage,floorp
 	$(call stage_done,floorplan)
 
 # Global placement, scan stitching and the placement checks
-$(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/2_floorplan.odb $(call stage,place,$(FLOW_SETTINGS)/place.mk \
+$(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/2_floorplan.odb $(call stage,place,$(FLOW_SETTINGS)/place.mk $(FLOW_SETTINGS)/place-$(REVISION).mk \
     $(FLOW_SCRIPTS)/place_screen.tcl $(FLOW_SCRIPTS)/place_stitch.tcl $(FLOW_SCRIPTS)/scan_stitch.tcl)
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	$(call stage_done,place)

@@ -1,7 +1,7 @@
 # Coucal-HA placement settings
 
 # Density screens
-# The global placement may fill the south strip (below the macro row, y 0 to
+# A0's global placement may fill the south strip (below the macro row, y 0 to
 # 48 um) to 55% at most. The tracker's entries there are placed bit-sliced,
 # so their match logic needs more east-west tracks than the strip has at the
 # placer's uniform density: run 037's route filled M2, M4 and M6 beyond 85%
@@ -15,8 +15,10 @@
 # the strip gives up: the placer raises its target density to the free
 # area's utilization (0.88 in run 040's E7, placed with PLACE_DENSITY 0.72 in
 # floorplan.mk, as the flow now is).
+# Each revision's screens are in place-REVISION.mk, so that a change for one
+# revision leaves the other's placement standing.
 export PRE_GLOBAL_PLACE_TCL = $(COUCAL_ROOT)/flow/scripts/place_screen.tcl
-export PLACE_SCREENS        = 0 0 216 48 55
+include $(COUCAL_ROOT)/flow/config/place-$(REVISION).mk
 
 # Scan stitching, after the screens are lifted
 export POST_GLOBAL_PLACE_TCL = $(COUCAL_ROOT)/flow/scripts/place_stitch.tcl
