@@ -154,7 +154,7 @@ ROUTE_USAGE_GATE ?= stop
 $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/5_1_grt.odb
 	@case "$(ROUTE_USAGE_GATE)" in stop|report) ;; *) echo "route: ROUTE_USAGE_GATE is stop or report"; exit 1;; esac
 	$(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/check_route_usage.tcl RUN_LOG_NAME_STEM=5_1_route_usage \
-	  $(if $(filter report,$(ROUTE_USAGE_GATE)),|| echo "route: USAGE GATE FAILED, routing on because ROUTE_USAGE_GATE=report")
+	  $(if $(filter report,$(ROUTE_USAGE_GATE)),|| echo "route: USAGE GATE FAILED; routing on because ROUTE_USAGE_GATE=report")
 	$(ORFS) do-5_2_route do-5_3_fillcell
 
 # Global-route usage of 5_1_grt.odb, or of CHECK_ODB
