@@ -130,34 +130,68 @@ proc eco_snapshot {} {
 }
 
 # Place new and resized cells with every other cell locked
+# Cells within a window round a new or resized cell stay movable, so that
+# the legalizer can make room beside it. The first try has no window; on the
+# routed database of run 041 one resized tracker flop found no place that
+# way (DPL-0036), so each failure opens the window wider (2, 6 and 20 um).
+# Every moved cell loses its wires in eco_clear_wires and is routed again.
 proc eco_legalize {snapshot} {
   set cells [lindex $snapshot 0]
   set block [ord::get_db_block]
-  set locked {}
+  set dbu [$block getDefUnits]
+  set changed {}
   set added 0
   set resized 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $cells $name]} {
       incr added
-      continue
-    }
-    if {[lindex [dict get $cells $name] 0] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+    } elseif {[lindex [dict get $cells $name] 0] ne [[$inst getMaster] getName]} {
       incr resized
-      continue
-    }
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
+      lappend changed $inst
     }
   }
   set removed [expr {[dict size $cells] + $added - [llength [$block getInsts]]}]
-  eco_note "$added cells added, $resized resized, $removed removed, [llength $locked] locked"
   set ::eco_counts [dict create added $added resized $resized removed $removed]
 
-  set failed [catch {log_cmd detailed_placement} message]
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
+  set changed_names {}
+  foreach inst $changed {
+    dict set changed_names [$inst getName] 1
+  }
+  foreach window_um {0 2 6 20} {
+    # Mark the 1 um bins within the window round each changed cell
+    set bin $dbu
+    set window [expr {round($window_um * $dbu)}]
+    array unset open_bins
+    if {$window > 0} {
+      foreach inst $changed {
+        set box [$inst getBBox]
+        for {set bx [expr {([$box xMin] - $window) / $bin}]} {$bx <= ([$box xMax] + $window) / $bin} {incr bx} {
+          for {set by [expr {([$box yMin] - $window) / $bin}]} {$by <= ([$box yMax] + $window) / $bin} {incr by} {
+            set open_bins($bx,$by) 1
+          }
+        }
+      }
+    }
+    # Lock every other placed cell whose centre lies outside those bins
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] ne "PLACED" || [dict exists $changed_names [$inst getName]]} continue
+      set box [$inst getBBox]
+      set key "[expr {([$box xMin] + [$box xMax]) / 2 / $bin}],[expr {([$box yMin] + [$box yMax]) / 2 / $bin}]"
+      if {![info exists open_bins($key)]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    eco_note "$added cells added, $resized resized, $removed removed, [llength $locked] locked outside a window of $window_um um"
+    set failed [catch {log_cmd detailed_placement} message]
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    if {!$failed} break
+    eco_note "detailed placement failed with a window of $window_um um: $message"
   }
   if {$failed} {
     eco_fail "detailed placement: $message"
