@@ -166,10 +166,15 @@ check-route-usage: $(if $(CHECK_ODB),,$(FLOW_RESULTS)/5_1_grt.odb)
 # Each script reads ECO_INPUT and writes ECO_OUTPUT with its SDC beside it,
 # both named in the results folder. The fill step writes no SDC, so the
 # global route's is copied beside the filled database.
-$(FLOW_RESULTS)/5_4_eco_setup.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(call stage,eco-setup,$(FLOW_SCRIPTS)/eco_setup.tcl $(FLOW_SCRIPTS)/eco_util.tcl $(FLOW_SCRIPTS)/eco_timing.tcl)
+# Nets that share an instance's name are renamed first (net_names.tcl), since
+# the SPEF reader drops their parasitics.
+$(FLOW_RESULTS)/5_4_eco_setup.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(call stage,eco-setup,$(FLOW_SCRIPTS)/eco_setup.tcl $(FLOW_SCRIPTS)/eco_util.tcl $(FLOW_SCRIPTS)/eco_timing.tcl \
+    $(FLOW_SCRIPTS)/net_names.tcl)
 	cp $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_RESULTS)/5_3_fillcell.sdc
+	$(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/net_names.tcl RUN_LOG_NAME_STEM=5_3_net_names \
+	    NAMES_INPUT=5_3_fillcell.odb NAMES_OUTPUT=5_3_named.odb
 	$(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_setup.tcl RUN_LOG_NAME_STEM=5_4_eco_setup \
-	    ECO_INPUT=5_3_fillcell.odb ECO_OUTPUT=5_4_eco_setup.odb
+	    ECO_INPUT=5_3_named.odb ECO_OUTPUT=5_4_eco_setup.odb
 	test -f $(FLOW_RESULTS)/5_4_eco_setup.sdc
 	$(call stage_done,eco-setup)
 
