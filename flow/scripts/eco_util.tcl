@@ -254,6 +254,51 @@ proc eco_route_layers {} {
   source [file join $::eco_scripts global_route_layers.tcl]
 }
 
+# Detailed routing of the ECO
+# On run 041's routed database the router stopped with DRT-1231 (a pin
+# without an access point) on scan-enable pins of flops that the ECO had not
+# touched. The wires of those pins' nets are taken off and the router runs
+# again, up to three times. The router's messages are kept in a file of
+# each try, from which the pins are read.
+proc eco_detailed_route {arguments} {
+  set block [ord::get_db_block]
+  for {set try 1} {$try <= 3} {incr try} {
+    set log $::env(OBJECTS_DIR)/${::eco_stem}_route_$try.log
+    set failed [catch {tee -file $log [list detailed_route -output_drc $::env(REPORTS_DIR)/${::eco_stem}_drc.rpt \
+      -verbose 1 {*}$arguments]} message]
+    if {!$failed} {
+      return
+    }
+    set file [open $log]
+    set text [read $file]
+    close $file
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+    if {[llength $pins] == 0} {
+      eco_fail "detailed route: $message"
+    }
+    set cleared {}
+    foreach {line pin} $pins {
+      set pin [string map {\\ ""} $pin]
+      set slash [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        eco_fail "detailed route: no instance for pin $pin of DRT-1231"
+      }
+      set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+      set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+      if {$net eq "NULL"} {
+        eco_fail "detailed route: no net on pin $pin of DRT-1231"
+      }
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      lappend cleared [$net getName]
+    }
+    eco_note "detailed route try $try stopped with DRT-1231 on [expr {[llength $pins] / 2}] pins, wires taken off [join [lsort -unique $cleared] {, }]"
+  }
+  eco_fail "detailed route: DRT-1231 after three tries"
+}
+
 # Route the touched nets, fill and connect the supplies
 proc eco_route {} {
   log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/${::eco_stem}_congestion.rpt
@@ -274,9 +319,7 @@ proc eco_route {} {
   append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
   append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
   append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-  if {[catch {log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/${::eco_stem}_drc.rpt -verbose 1 {*}$arguments} message]} {
-    eco_fail "detailed route: $message"
-  }
+  eco_detailed_route $arguments
   if {![design_is_routed]} {
     eco_fail "unrouted nets after detailed route"
   }
