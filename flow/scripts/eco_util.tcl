@@ -278,9 +278,12 @@ proc eco_detailed_route {arguments} {
     }
     set cleared {}
     foreach {line pin} $pins {
-      set pin [string map {\\ ""} $pin]
+      # The database keeps the netlist's escapes in its names
       set slash [string last / $pin]
       set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ ""} [string range $pin 0 [expr {$slash - 1}]]]]
+      }
       if {$inst eq "NULL"} {
         eco_fail "detailed route: no instance for pin $pin of DRT-1231"
       }
