@@ -314,6 +314,25 @@ proc eco_route {} {
   }
   eco_note "spacing rules given back to [expr {[llength $::eco_rules] / 2}] nets"
 
+  # Route every net again from its guides
+  # On run 041's routed database, the router kept the wires of the nets
+  # that the ECO had not touched and routed the 269 touched nets among
+  # them: it stopped at 743 violations (shorts and end-of-line spacing on M2
+  # to M7, spread over the die) and cleared none of them in its last
+  # passes. Every signal wire is therefore taken off and the whole block is
+  # routed again from the global route's guides, as the first detailed
+  # route was.
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr cleared
+    }
+  }
+  eco_note "wires taken off all $cleared routed signal nets"
+
   set arguments {}
   append_env_var arguments dbProcessNode -db_process_node 1
   append_env_var arguments OR_SEED -or_seed 1
