@@ -75,6 +75,17 @@ for {set round 1} {$round <= $rounds} {incr round} {
 }
 eco_note "after delay cells, estimated [eco_format [eco_figures]]"
 
+# Pass the input through if nothing changed
+# The setup ECO repairs hold too, so this ECO may find no miss to mend.
+# The input is then kept as it is, wires and all.
+if {[eco_unchanged $snapshot]} {
+  eco_note "no cell added or resized, $eco_input kept as $eco_output"
+  file copy -force $::env(RESULTS_DIR)/$eco_input $::env(RESULTS_DIR)/$eco_output
+  file copy -force $::env(RESULTS_DIR)/[file rootname $eco_input].sdc $::env(RESULTS_DIR)/$eco_stem.sdc
+  eco_note "PASS: wrote $eco_output, [eco_format $before]"
+  exit
+}
+
 # Legalize and route the changes
 eco_legalize $snapshot
 eco_clear_wires $snapshot

@@ -36,15 +36,21 @@ append_env_var arguments MATCH_CELL_FOOTPRINT -match_cell_footprint 0
 eco_repair {*}$arguments
 eco_note "repaired setup, estimated [eco_format [eco_figures]]"
 
-# Give back the hold that setup repair took
-# Upsizing speeds the short paths too. On the routed database of run 014,
-# hold at the fast corner fell from -2.3 to -12.4 ps. Setup repair may spend
-# the hold margin, so hold is held only to zero or to the input's own worst
-# slack, whichever is lower.
+# Repair hold as well
+# Each ECO routes the whole block again (eco_route), about 45 minutes on
+# run 041's database, so hold is repaired here on the same parasitics, to the
+# hold ECO's margin, and one route serves both. The hold ECO then routes
+# again only for misses that the new extraction still shows. Upsizing for
+# setup speeds short paths too (run 014: hold fell from -2.3 to -12.4 ps).
+set hold_margin [expr {[env_var_exists_and_non_empty ECO_HOLD_MARGIN] ? $::env(ECO_HOLD_MARGIN) : $::env(HOLD_SLACK_MARGIN)}]
 set hold_floor [expr {min([dict get $before hold_wns], 0.0)}]
-if {[sta::worst_slack -min -corner fast] < $hold_floor} {
-  eco_repair -hold -verbose -hold_margin 0
-  eco_note "repaired hold, estimated [eco_format [eco_figures]]"
+if {[sta::worst_slack -min -corner fast] < $hold_margin} {
+  set arguments [list -hold -verbose -hold_margin $hold_margin \
+    -max_buffer_percent [expr {[env_var_exists_and_non_empty ECO_HOLD_BUFFER_PERCENT] ? $::env(ECO_HOLD_BUFFER_PERCENT) : 2}]]
+  append_env_var arguments SETUP_SLACK_MARGIN -setup_margin 1
+  append_env_var arguments MATCH_CELL_FOOTPRINT -match_cell_footprint 0
+  eco_repair {*}$arguments
+  eco_note "repaired hold to a margin of $hold_margin ps, estimated [eco_format [eco_figures]]"
 }
 
 # Legalize and route the changes

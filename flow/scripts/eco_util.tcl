@@ -129,6 +129,22 @@ proc eco_snapshot {} {
   return [list $cells $nets]
 }
 
+# True when no cell was added, removed or resized since the snapshot
+proc eco_unchanged {snapshot} {
+  set cells [lindex $snapshot 0]
+  set block [ord::get_db_block]
+  if {[llength [$block getInsts]] != [dict size $cells]} {
+    return 0
+  }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells $name] || [lindex [dict get $cells $name] 0] ne [[$inst getMaster] getName]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # Place new and resized cells with every other cell locked
 # Cells within a window round a new or resized cell stay movable, so that
 # the legalizer can make room beside it. The first try has no window; on the
