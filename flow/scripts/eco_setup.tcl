@@ -29,7 +29,12 @@ eco_route_layers
 log_cmd global_route -start_incremental
 set arguments [list -setup -verbose -skip_buffer_removal -skip_gate_cloning \
   -max_utilization [expr {[env_var_exists_and_non_empty ECO_SETUP_UTILIZATION] ? $::env(ECO_SETUP_UTILIZATION) : 65}]]
-append_env_var arguments SETUP_SLACK_MARGIN -setup_margin 1
+# The repair estimates the nets it changes from their placement, which
+# reads optimistic against their routed wires: on run 041's routed database
+# the repair's estimate read +1.1 ps and the extraction after the route
+# -30.8 ps. The repair therefore aims ECO_SETUP_MARGIN over zero, 30 ps
+# unless set.
+lappend arguments -setup_margin [expr {[env_var_exists_and_non_empty ECO_SETUP_MARGIN] ? $::env(ECO_SETUP_MARGIN) : 30}]
 append_env_var arguments TNS_END_PERCENT -repair_tns 1
 append_env_var arguments SETUP_MOVE_SEQUENCE -sequence 1
 append_env_var arguments MATCH_CELL_FOOTPRINT -match_cell_footprint 0
