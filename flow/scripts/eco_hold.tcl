@@ -11,6 +11,19 @@ eco_note "hold margin $margin ps, up to $rounds rounds of delay cells after repa
 set before [eco_time $eco_input ${eco_stem}_input.spef]
 eco_note "before: [eco_format $before]"
 
+# Keep an input that meets hold
+# Each ECO routes the whole block again (eco_util.tcl), about 45 minutes on
+# run 041's database, and the new route moves every path by a few ps. The
+# setup ECO already repairs hold to the margin on its estimate, so this ECO
+# repairs, again to the margin, only when the extraction shows a miss.
+if {[dict get $before hold_wns] >= 0.0} {
+  eco_note "hold met on the extraction, $eco_input kept as $eco_output"
+  file copy -force $::env(RESULTS_DIR)/$eco_input $::env(RESULTS_DIR)/$eco_output
+  file copy -force $::env(RESULTS_DIR)/[file rootname $eco_input].sdc $::env(RESULTS_DIR)/$eco_stem.sdc
+  eco_note "PASS: wrote $eco_output, [eco_format $before]"
+  exit
+}
+
 # Load the input with those parasitics
 load_design $eco_input [file rootname $eco_input].sdc
 set_propagated_clock [all_clocks]
