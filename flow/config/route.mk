@@ -40,7 +40,13 @@ export ENABLE_RESISTANCE_AWARE = 1
 export LAYER_CAPACITANCE_FACTOR = 1.10
 # Gate ahead of detailed routing
 # No 12 um bin may fill M2, M4 and M6 together beyond this share of the
-# global route's capacity at the shares above. In two router passes on two
-# routes of A0, bins at 85% or more held a median of about 600 violations,
-# and bins below it 121 or fewer (run 039).
-export ROUTE_BIN_USAGE_LIMIT = 0.85
+# global route's capacity at the shares above. The share was first set at
+# 85% from two router passes on two routes of A0, where bins at 85% or more
+# held a median of about 600 violations and bins below it 121 or fewer (run
+# 039). Two passes show how fast the router starts, not whether it ends:
+# run 041's route had seven bins over 85%, the fullest at 91.3%, and the
+# detailed router ended with no violation. The gate now stands just above
+# the fullest bin seen to route clean. Run 037's route, at 96.2% in its
+# fullest bin, left twice run 041's violations after two passes and was
+# never routed to the end.
+export ROUTE_BIN_USAGE_LIMIT = 0.92

@@ -1,14 +1,12 @@
 # Global-route usage check, the gate ahead of detailed routing
 
 # The global router reports no overflow as long as every gcell edge fits
-# within the capacity that ROUTING_LAYER_ADJUSTMENTS leaves. Detailed routing
-# fails well before that: in two router passes on two routes of A0 (run 039),
-# 12 um bins whose east-west layers were filled to 85% or more of that
-# capacity held a median of about 600 violations each, and bins below 85% a
-# median of 121 or fewer. This check sums usage and capacity of the
-# horizontal layers (M2, M4, M6) over 12 um bins of the die and fails on any
-# bin above ROUTE_BIN_USAGE_LIMIT. Bins more than a quarter over a macro are
-# left out.
+# within the capacity that ROUTING_LAYER_ADJUSTMENTS leaves, and on A0 that
+# held where detailed routing left thousands of violations (runs 014 and
+# 038). This check sums usage and capacity of the horizontal layers (M2, M4,
+# M6) over 12 um bins of the die and fails on any bin above
+# ROUTE_BIN_USAGE_LIMIT, whose calibration route.mk gives. Bins more than a
+# quarter over a macro are left out.
 #
 # Reads 5_1_grt.odb, or CHECK_ODB. The global route's usage is kept in the
 # database's gcell grid, so no route is run here.

@@ -2,13 +2,13 @@
 
 Coucal-HA is one home-agent and snoop-filter slice of a 24-slice CPU-GPU server chip, in ASAP7 at 850 MHz. It routes its own cluster's requests to their home slice (the line address modulo 24), and for the lines homed here it orders requests per line in a conflict tracker, looks them up in a 4,096-entry directory held in eight 256x128 SRAM macros, and sends snoops, memory requests and completions over credit-based mesh-stop channels. Deferred requests wait in two 128x64 macros. Two revisions come from one RTL tree: A0, the base, and B0, which adds read combining.
 
-![A0 placed and routed, run 014](runs/014-routed-units.png)
+![A0 placed and routed, run 041](runs/041-routed-units.png)
 
-The picture is run 014's routed A0 database, cells only: the eight directory macros in the north row (bank 0 west, bank 1 east) with their logic channels, the deferred-queue pair in the south strip, and the cells coloured by unit (tracker blue, bank 0 purple, bank 1 cyan, deferred queue orange, ingress green, egress teal, selector red, decision magenta, snoop sequencer lime, configuration brown, clock buffers and gates yellow). The clock pin is the yellow square at the southwest corner.
+The picture is run 041's routed A0 database, cells only: the eight directory macros in the north row (bank 0 west, bank 1 east) with their logic channels, the deferred-queue pair in the south strip, and the cells coloured by unit (tracker blue, bank 0 purple, bank 1 cyan, deferred queue orange, ingress green, egress teal, selector red, decision magenta, snoop sequencer lime, configuration brown, clock buffers and gates yellow). The clock pin is the yellow square at the southwest corner.
 
 ## Status
 
-Neither revision is signed off. At the current commit A0 runs through the flow's global-route stage without overflow and ends it with setup met (+0.6 ps), hold at +10.0 ps, no pin over the slew limit and its clock at 252.2 to 310.6 ps, within the insertion and skew limits, on the global route's parasitics (run 037, resistance-aware global routing). It has not been through detailed routing on that route: two passes of the detailed router left 19,792 violations, 14,207 of them in the tracker's patch in the south strip (run 038; 19,939 and 12,541 on the previous route, run 035), so A0 has not been routed to the end and no figure of it is extracted. The patch is short of east-west tracks because the tracker's entries are placed bit-sliced; none of four placement changes cleared it without moving the shortage or breaking timing (run 039), and `make route` now stops ahead of detailed routing while any 12 um bin fills M2, M4 and M6 beyond 85% of the global route's capacity, which A0's route does in 19 bins (run 039). Capping the whole south strip at 55% density in the global placement halves the router's violations after two passes (10,252) and leaves seven bins over the gate, but moves a third of the violations into the macro row's channels, so it is not taken yet (run 040). B0's global route overflows 352 times, mostly on M6 (run 031). A0 was last routed to GDS and run through the full `signoff` in run 014. Since then its RTL and clock trunk have changed. The new A0 netlist routes globally without overflow at run 014's capacity (run 023), and its detailed route, run without an iteration cap, fell from 50,312 violations to 2,048 over nine passes and was still falling when it was stopped (run 025), so no routed figure of the new netlist is given yet. Its clock arrives at the registers up to 445.8 ps after the pin with a spread of 110.6 ps at the end of the global-route stage (run 023), against 350 ps and 80 ps. The tree stage balances the trunk on bare pins, because a resized buffer loses its wire parasitics until the next estimate. Balanced on estimated wires and with its root moved toward the clock pin, the trunk read 322.0 ps and 40.3 ps on the tree stage's estimate but 540.1 ps and 137.1 ps at the end of the global-route stage, so that change was not taken (run 028). The ECO stages ran on a small routed test block and were fixed there, but not yet on the block. B0's RTL, testbench and message model are built. Its global route overflowed in the block's narrowest east-west cut, where bank 1's first SRAM and a deferred-queue macro stood one above the other (run 024); with the deferred-queue pair moved west the placed database overflows 96 times after 30 iterations instead of 6,933 (run 027), and the tree stage closes setup on it. The block is one flat level, so there is no hierarchy to time flat. Figures that rest on the SRAMs' typical-only timing views are estimates.
+Neither revision is signed off. A0 at the current flow is routed in detail with no router violation and run through `signoff` (logic, layout, decks and timing groups, run 041): it fails only setup at the slow corner, -24.3 ps on 83 endpoints after one setup ECO round, with hold at +5.5 ps, clock insertion 324.1 ps and skew 65.5 ps on extracted parasitics, and rtl, routing, drc, lvs, clocks, electrical, power and IR drop passing. The route owes that to a density cap of 55% over the south strip during global placement, which moves part of the tracker into the macro row's channels (runs 040 and 041). The global-route stage read +0.4 ps of setup on its estimate, which carries about a quarter less capacitance than the extraction on the worst path. The usage gate ahead of detailed routing now stands at 92% (run 041); that change came after run 041's route, so the next build reruns from the global-route stage. B0's strip cap is open: at 65% its tree stage's detailed placement failed, at 75% its global route overflows 3,393 times (run 041).
 
 | Target | Specification | A0 | B0 |
 |---|---|---|---|
@@ -42,7 +42,7 @@ What is closed: the interface and specification, the protocol models (`make mode
 * Ordering the scan chains by leaf clock net lengthens the shift wiring from 20 to 36 mm between flops (run 011).
 * The global placer raises any target density below 0.63 to a uniform 0.63 on this outline, so the placement has no slack to spread a crowded region: a target of 0.56 gave the same placement.
 * The scan shift check cannot see a functional load moved between flops, and passed on the faulty netlist of run 012; only `equiv` and the netlist runs of the testbench found it.
-* Global routing at run 014's capacity reported no overflow where run 014's detailed route left 1,747 violations, so a clean global route is a weak predictor of detailed routing in the tracker. The calibrated capacity of run 018 flagged that patch but took 28% of the horizontal capacity away and could not be met by the new netlist (run 022). Detailed routing therefore also waits on a usage gate: no 12 um bin, outside the macros, may fill M2, M4 and M6 beyond 85% of the global route's capacity, the share above which two router passes on two routes left hundreds of violations a bin (run 039). The gate is calibrated on two routes of one netlist only, and it does not judge the macro row's channels, which are more than a quarter under macros at 12 um.
+* Global routing at run 014's capacity reported no overflow where run 014's detailed route left 1,747 violations, so a clean global route is a weak predictor of detailed routing in the tracker. The calibrated capacity of run 018 flagged that patch but took 28% of the horizontal capacity away and could not be met by the new netlist (run 022). Detailed routing therefore also waits on a usage gate: no 12 um bin, outside the macros, may fill M2, M4 and M6 beyond 92% of the global route's capacity, just above the fullest bin that routed clean (run 041; first set at 85% from two-pass probes, run 039). The gate rests on one full route, and it does not judge the macro row's channels, which are more than a quarter under macros at 12 um.
 * The tracker's entries are placed bit-sliced: each entry's 35 line registers spread over 115 um of the south strip, so every per-entry compare, clock gate and control crosses the strip's east-west cut, which the deferred-queue macros narrow to M6 and 24 um of M2 and M4. A wider macro-row halo changed nothing, a placement screen over the patch moved the violations round the deferred-queue macros, and fences for the entries broke timing (run 039). A change to the match structure in the RTL, or the deferred-queue pair out of the strip's middle, has not been tried.
 * `set_global_routing_region_adjustment` raised the capacity of the layers it was given by about five times instead of lowering it in the installed OpenROAD (run 039), so the flow derates no region of the global route.
 * The global router never sees the trunk's double spacing, which returns only for the detailed router, because the global router drops the rule net by net whenever overflow is left anywhere (run 022).
