@@ -14,15 +14,15 @@ Neither revision is signed off. A0 at the current flow is routed in detail with 
 |---|---|---|---|
 | Sustained lookups per cycle | at least 0.85 | 0.898 (testbench `workload`) | 0.892 (testbench `workload`) |
 | Lookup latency without contention | at most 8 cycles | 7 or 8 cycles (`latency`) | 7 or 8 cycles (`latency`) |
-| Setup at SS, 0.63 V, 100 C, 5% OCV | slack at least 0 | -112.7 ps routed and extracted (run 014, commit 6311117); on the new netlist -0.3 ps after the tree (run 022) and -141.0 ps at the end of the global-route stage (run 023); +0.6 ps at the end of the global-route stage (run 037) | -1.7 ps after the tree (run 024) |
-| Hold at FF | slack at least 0 | -2.3 ps routed and extracted (run 014); on the new netlist +10.0 ps after the tree (run 022) and -1.9 ps at the end of the global-route stage (run 023); +10.0 ps at the end of the global-route stage (run 037) | +9.8 ps after the tree (run 024) |
-| Utilization at placement | 51% (A0), about 55% (B0) | 50.9% (run 019); 57.1% on run 014's routed database | 56.7% (run 021) |
+| Setup at SS, 0.63 V, 100 C, 5% OCV | slack at least 0 | -24.3 ps routed and extracted, 83 endpoints, after one setup ECO round (`signoff`, run 041); -112.7 ps in run 014 | -1.7 ps after the tree (run 024) |
+| Hold at FF | slack at least 0 | +5.5 ps routed and extracted (`signoff`, run 041) | +9.8 ps after the tree (run 024) |
+| Utilization at placement | 51% (A0), about 55% (B0) | 50.7% (run 041); 50.9% in run 019 | 56.7% (run 021) |
 | Outline | about 3:2, frozen | die 216.0 by 133.9 um (1.61), 28,926 um2 | the same outline and pin order |
-| Placed cells | measured size | 53,071 at placement (run 019), 57,829 routed (run 014) | 60,502 at placement (run 021) |
-| SLVT share | at most 28% | 3.4% (run 014) | not built |
-| Clock insertion, skew | at most 350 ps, 80 ps | 415.4 ps, 102.9 ps extracted (run 014); on the new netlist 338.8 ps, 62.9 ps after the tree stage (run 022) and 445.8 ps, 110.6 ps at the end of the global-route stage (run 023); 310.6 ps, 58.4 ps at the end of the global-route stage (run 037) | tree built, not measured (run 024) |
-| Routing | M1 to M7, clean | 1,925 router violations after seven iterations (run 014); the new netlist routes globally without overflow at run 014's capacity (run 023), 2,048 router violations after nine passes, still falling when stopped (run 025); the current netlist, two passes of the router as a probe: 19,939 violations, 12,541 in the tracker's patch (run 035) | global route overflows 8,232 times at run 014's capacity (run 024); on placement, 96 overflow with the deferred-queue pair moved west (run 027) |
-| Static IR drop | within 2% per rail | 1.37% VDD, 1.32% VSS (estimate, 62.3 mW, run 014) | not built |
+| Placed cells | measured size | 52,712 at placement, 55,067 routed (run 041) | 60,502 at placement (run 021) |
+| SLVT share | at most 28% | 2.1% of 55,067 cells (run 041) | not built |
+| Clock insertion, skew | at most 350 ps, 80 ps | 324.1 ps, 65.5 ps on extracted parasitics (`make check-clock`, run 041) | tree built, not measured (run 024) |
+| Routing | M1 to M7, clean | no router violation, the router ending by itself after eight passes; `signoff` routing, drc and lvs pass (run 041) | global route overflows 3,393 times with a 75% strip cap (run 041) |
+| Static IR drop | within 2% per rail | `signoff` ir passes at 59.7 mW (run 041; the figures per rail are in its report) | not built |
 | Coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | 100% of lines, 99.8% of branches |
 | Mutants caught | 85% of the general draw, 70% in control logic | 26 of 30, 20 of 20 | 26 of 30, 19 of 20 (one surviving mutant in the attach test) |
 
