@@ -36,8 +36,10 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 export ENABLE_RESISTANCE_AWARE = 1
 # Wire capacitance of the estimate, as a factor on the platform's layer figures
 # On run 014 the extraction gave 9 to 15% more wire capacitance than the
-# global route's estimate on nets above 2 fF, which carry the delay.
-export LAYER_CAPACITANCE_FACTOR = 1.10
+# global route's estimate on nets above 2 fF, which carry the delay. On run
+# 041's route the extraction gave 1.123 times a fresh global route's wire
+# capacitance over the 13,707 nets above 2 fF (runs/route_calibrate.tcl).
+export LAYER_CAPACITANCE_FACTOR = 1.12
 # Gate ahead of detailed routing
 # No 12 um bin may fill M2, M4 and M6 together beyond this share of the
 # global route's capacity at the shares above. The share was first set at

@@ -8,6 +8,13 @@ eco_begin "Setup ECO"
 set before [eco_time $eco_input ${eco_stem}_input.spef]
 eco_note "before: [eco_format $before]"
 
+# Keep an input that meets setup and hold
+# The stage runs this ECO twice (make.mk), and the second round has nothing
+# to do once the first has closed both.
+if {[dict get $before setup_wns] >= 0.0 && [dict get $before hold_wns] >= 0.0} {
+  eco_keep_input "setup and hold met on the extraction" $before
+}
+
 # Load the input with those parasitics
 load_design $eco_input [file rootname $eco_input].sdc
 set_propagated_clock [all_clocks]
@@ -81,4 +88,5 @@ if {[dict get $after hold_wns] < $hold_floor - $tolerance} {
 if {[dict get $after setup_wns] < [dict get $before setup_wns] - $tolerance} {
   lappend failures [format "setup WNS fell from %.1f to %.1f ps" [dict get $before setup_wns] [dict get $after setup_wns]]
 }
-eco_commit $failures
+# A later round that fails these keeps its input (ECO_KEEP_INPUT = 1)
+eco_commit $failures $before

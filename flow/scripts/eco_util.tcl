@@ -383,13 +383,28 @@ proc eco_write_unchecked {} {
   return [eco_time $::eco_unchecked.odb $::eco_stem.spef]
 }
 
+# Write the input as the output, unchanged, and end the session
+proc eco_keep_input {reason figures} {
+  eco_note "$reason, $::eco_input kept as $::eco_output"
+  file copy -force $::env(RESULTS_DIR)/$::eco_input $::env(RESULTS_DIR)/$::eco_output
+  file copy -force $::env(RESULTS_DIR)/[file rootname $::eco_input].sdc $::env(RESULTS_DIR)/$::eco_stem.sdc
+  eco_note "PASS: wrote $::eco_output, [eco_format $figures]"
+  exit
+}
+
 # Keep the result only if every check passed
-proc eco_commit {failures} {
+# With ECO_KEEP_INPUT = 1 (a second round of the setup ECO), a result that
+# fails a check is dropped and the input, which an earlier round has
+# already checked, is written as the output instead.
+proc eco_commit {failures {before {}}} {
   set unchecked $::env(RESULTS_DIR)/$::eco_unchecked
   if {[llength $failures]} {
     file delete $unchecked.odb $unchecked.sdc
     foreach failure $failures {
       puts "$::eco_name: FAIL: $failure"
+    }
+    if {[env_var_equals ECO_KEEP_INPUT 1] && $before ne ""} {
+      eco_keep_input "[llength $failures] checks failed, this round's result dropped" $before
     }
     eco_fail "[llength $failures] checks failed, $::eco_output not written"
   }

@@ -87,6 +87,23 @@ report_stage_slack "after the second timing repair"
 repair_electrical repair_design_3
 report_stage_slack "after the third electrical repair"
 
+# Route every net afresh and repair on that route
+# The repairs above route only the nets that they change, among the stored
+# routes. On run 041 the stage ended at +0.4 ps on those routes, a fresh
+# global route of the same netlist read -62.6 ps (route_calibrate.tcl at
+# the fitted capacitance factor), and the extraction after detailed routing
+# -98.7 ps: the repaired nets' incremental routes were the optimistic part.
+# The whole netlist is therefore routed once more as the first route was,
+# and repaired on that route.
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_fresh.rpt \
+  {*}$::env(GLOBAL_ROUTE_ARGS) {*}[route_resistance_aware]
+estimate_parasitics -global_routing
+report_stage_slack "after a fresh route"
+repair_route_timing repair_timing_3
+report_stage_slack "after the third timing repair"
+repair_electrical repair_design_4
+report_stage_slack "after the fourth electrical repair"
+
 # Report what is left
 set slew_count [sta::max_slew_violation_count]
 set capacitance_count [sta::max_capacitance_violation_count]
