@@ -167,18 +167,22 @@ check-route-usage: $(if $(CHECK_ODB),,$(FLOW_RESULTS)/5_1_grt.odb)
 # both named in the results folder. The fill step writes no SDC, so the
 # global route's is copied beside the filled database.
 # Nets that share an instance's name are renamed first (net_names.tcl), since
-# the SPEF reader drops their parasitics. The setup ECO runs twice: on run
-# 041 one round took setup from -102.4 to -24.3 ps, its estimate reading
-# 54 ps better than the extraction after the route. The second round starts
-# from the first's extraction, keeps its input when that meets setup and
-# hold, and keeps it too when its own result fails a check.
+# the SPEF reader drops their parasitics. The setup ECO runs twice. Each
+# round routes the whole block again, and each new route moves the worst
+# paths by tens of ps: on run 041 a first round took setup from -102.4 to
+# -24.3 ps (its estimate +30.1 ps), and a second round on that result,
+# estimated at +16.0 ps, read -135.0 ps once routed, with the wire
+# capacitance of the nets above 2 fF within 0.3% of the first round's but
+# single nets up to 13 fF heavier. A round therefore keeps its input when
+# its result fails a check (worse setup or hold, or more router
+# violations), and keeps it unrouted when the input meets setup and hold.
 $(FLOW_RESULTS)/5_4_eco_setup.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(call stage,eco-setup,$(FLOW_SCRIPTS)/eco_setup.tcl $(FLOW_SCRIPTS)/eco_util.tcl $(FLOW_SCRIPTS)/eco_timing.tcl \
     $(FLOW_SCRIPTS)/net_names.tcl)
 	cp $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_RESULTS)/5_3_fillcell.sdc
 	$(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/net_names.tcl RUN_LOG_NAME_STEM=5_3_net_names \
 	    NAMES_INPUT=5_3_fillcell.odb NAMES_OUTPUT=5_3_named.odb
 	$(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_setup.tcl RUN_LOG_NAME_STEM=5_4_eco_setup_1 \
-	    ECO_INPUT=5_3_named.odb ECO_OUTPUT=5_4_eco_setup_1.odb
+	    ECO_INPUT=5_3_named.odb ECO_OUTPUT=5_4_eco_setup_1.odb ECO_KEEP_INPUT=1
 	$(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_setup.tcl RUN_LOG_NAME_STEM=5_4_eco_setup \
 	    ECO_INPUT=5_4_eco_setup_1.odb ECO_OUTPUT=5_4_eco_setup.odb ECO_KEEP_INPUT=1
 	test -f $(FLOW_RESULTS)/5_4_eco_setup.sdc

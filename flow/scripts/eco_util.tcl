@@ -27,7 +27,8 @@ proc eco_begin {name} {
   if {[file extension $::eco_output] ne ".odb" || [file rootname $::eco_input] eq $::eco_stem} {
     eco_fail "ECO_OUTPUT must be an .odb apart from ECO_INPUT, not $::eco_output"
   }
-  foreach path [list $::eco_output $::eco_stem.sdc ${::eco_stem}_unchecked.odb ${::eco_stem}_unchecked.sdc] {
+  foreach path [list $::eco_output $::eco_stem.sdc ${::eco_stem}_unchecked.odb ${::eco_stem}_unchecked.sdc \
+                  ${::eco_stem}_dropped.odb ${::eco_stem}_dropped.sdc] {
     file delete $::env(RESULTS_DIR)/$path
   }
   foreach path [list $::eco_input [file rootname $::eco_input].sdc] {
@@ -393,19 +394,21 @@ proc eco_keep_input {reason figures} {
 }
 
 # Keep the result only if every check passed
-# With ECO_KEEP_INPUT = 1 (a second round of the setup ECO), a result that
-# fails a check is dropped and the input, which an earlier round has
-# already checked, is written as the output instead.
+# With ECO_KEEP_INPUT = 1 (the rounds of the setup ECO), a result that
+# fails a check is kept aside as the stem's _dropped.odb, and the input is
+# written as the output instead.
 proc eco_commit {failures {before {}}} {
   set unchecked $::env(RESULTS_DIR)/$::eco_unchecked
   if {[llength $failures]} {
-    file delete $unchecked.odb $unchecked.sdc
     foreach failure $failures {
       puts "$::eco_name: FAIL: $failure"
     }
     if {[env_var_equals ECO_KEEP_INPUT 1] && $before ne ""} {
+      file rename -force $unchecked.odb $::env(RESULTS_DIR)/${::eco_stem}_dropped.odb
+      file rename -force $unchecked.sdc $::env(RESULTS_DIR)/${::eco_stem}_dropped.sdc
       eco_keep_input "[llength $failures] checks failed, this round's result dropped" $before
     }
+    file delete $unchecked.odb $unchecked.sdc
     eco_fail "[llength $failures] checks failed, $::eco_output not written"
   }
   file rename -force $unchecked.sdc $::env(RESULTS_DIR)/$::eco_stem.sdc
