@@ -129,8 +129,9 @@ check-floorplan-selftest: $(FLOW_RESULTS)/3_3_place_gp.odb
 # Routing, ECOs, final report and GDS
 # The global route stops the flow on any overflow that its last table shows,
 # so detailed routing starts only from an uncongested route.
-.PHONY: route eco-setup eco-hold final check-route-usage
+.PHONY: route eco-setup eco-vt eco-hold final check-route-usage
 eco-setup: $(FLOW_RESULTS)/5_4_eco_setup.odb
+eco-vt: $(FLOW_RESULTS)/5_4_eco_vt.odb
 eco-hold: $(FLOW_RESULTS)/5_5_eco_hold.odb
 route: $(FLOW_RESULTS)/5_route.odb
 final: $(FLOW_RESULTS)/6_final.gds
@@ -188,9 +189,19 @@ $(FLOW_RESULTS)/5_4_eco_setup.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(call stage
 	test -f $(FLOW_RESULTS)/5_4_eco_setup.sdc
 	$(call stage_done,eco-setup)
 
-$(FLOW_RESULTS)/5_5_eco_hold.odb: $(FLOW_RESULTS)/5_4_eco_setup.odb $(call stage,eco-hold,$(FLOW_SCRIPTS)/eco_hold.tcl $(FLOW_SCRIPTS)/eco_util.tcl $(FLOW_SCRIPTS)/eco_timing.tcl)
+# The setup misses that the rounds leave are closed without new wires: the
+# LVT cells on their paths take their SLVT twins (eco_vt.tcl). On run 042's
+# first round, 244 swaps took setup from -22.6 to +6.9 ps on the extraction,
+# as the estimate had read, with hold at +5.0 ps.
+$(FLOW_RESULTS)/5_4_eco_vt.odb: $(FLOW_RESULTS)/5_4_eco_setup.odb $(call stage,eco-vt,$(FLOW_SCRIPTS)/eco_vt.tcl $(FLOW_SCRIPTS)/eco_util.tcl $(FLOW_SCRIPTS)/eco_timing.tcl)
+	$(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_vt.tcl RUN_LOG_NAME_STEM=5_4_eco_vt \
+	    ECO_INPUT=5_4_eco_setup.odb ECO_OUTPUT=5_4_eco_vt.odb ECO_KEEP_INPUT=1
+	test -f $(FLOW_RESULTS)/5_4_eco_vt.sdc
+	$(call stage_done,eco-vt)
+
+$(FLOW_RESULTS)/5_5_eco_hold.odb: $(FLOW_RESULTS)/5_4_eco_vt.odb $(call stage,eco-hold,$(FLOW_SCRIPTS)/eco_hold.tcl $(FLOW_SCRIPTS)/eco_util.tcl $(FLOW_SCRIPTS)/eco_timing.tcl)
 	$(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_hold.tcl RUN_LOG_NAME_STEM=5_5_eco_hold \
-	    ECO_INPUT=5_4_eco_setup.odb ECO_OUTPUT=5_5_eco_hold.odb
+	    ECO_INPUT=5_4_eco_vt.odb ECO_OUTPUT=5_5_eco_hold.odb
 	test -f $(FLOW_RESULTS)/5_5_eco_hold.sdc
 	$(call stage_done,eco-hold)
 

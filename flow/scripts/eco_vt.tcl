@@ -1,0 +1,126 @@
+# Threshold-voltage ECO on the routed database
+#
+# Each setup ECO round routes the whole block again, and each new route
+# moves the worst paths by tens of ps (run 041's second round: estimated
+# +16.0 ps, extracted -135.0 ps). This ECO changes no wire: the LVT cells on
+# the paths that still miss setup on the extraction take their SLVT twins,
+# which have the same footprint and pins, so the routed wires stay as they
+# are and the extraction after the swap differs only by the pin loads.
+# Swaps that make a hold path fail at the fast corner are taken back. The
+# flow bars SLVT for logic and gives it to the clock tree (specification,
+# clock paragraph); the own SLVT share limit (SLVT_SHARE_LIMIT) still bounds
+# the whole block.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] eco_util.tcl]
+eco_begin "Vt ECO"
+set margin [expr {[env_var_exists_and_non_empty ECO_VT_MARGIN] ? $::env(ECO_VT_MARGIN) : 5}]
+set rounds [expr {[env_var_exists_and_non_empty ECO_VT_ROUNDS] ? $::env(ECO_VT_ROUNDS) : 6}]
+eco_note "setup margin $margin ps, up to $rounds rounds of swaps"
+
+# Time the input on its extracted wires
+set before [eco_time $eco_input ${eco_stem}_input.spef]
+eco_note "before: [eco_format $before]"
+if {[dict get $before setup_wns] >= 0.0} {
+  eco_keep_input "setup met on the extraction" $before
+}
+
+# Load the input with those parasitics
+load_design $eco_input [file rootname $eco_input].sdc
+set_propagated_clock [all_clocks]
+eco_read_spef ${eco_stem}_input.spef
+set violations_before [eco_violations]
+if {$violations_before eq ""} {
+  eco_fail "$eco_input holds no violation count of the router"
+}
+eco_note "loaded, [eco_format [eco_figures]], $violations_before router violations"
+set hold_floor [expr {min([dict get $before hold_wns], 0.0)}]
+
+# The instances on a path, from its startpoint to its endpoint, by name
+proc path_instances {path_end} {
+  set out [dict create]
+  foreach pin [[$path_end path] pins] {
+    if {[catch {get_cells -of_objects $pin} cell] || $cell eq ""} continue
+    dict set out [get_full_name $cell] $cell
+  }
+  return $out
+}
+
+# The SLVT twin of an LVT cell, or nothing
+proc slvt_twin {cell} {
+  set name [get_property $cell ref_name]
+  if {![regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_SL} twin]} {
+    return ""
+  }
+  set lib_cell [get_lib_cells -quiet */$twin]
+  if {$lib_cell eq "" || [[ord::get_db] findMaster $twin] eq "NULL"} {
+    return ""
+  }
+  return [lindex $lib_cell 0]
+}
+
+# Swap the LVT cells of every path below the margin, round by round
+# swapped holds each swapped instance's name with the instance and its
+# LVT cell.
+set swapped [dict create]
+for {set round 1} {$round <= $rounds} {incr round} {
+  set ends [find_timing_paths -path_delay max -corner slow -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max $margin]
+  if {[llength $ends] == 0} break
+  set count 0
+  foreach path_end $ends {
+    dict for {name cell} [path_instances $path_end] {
+      if {[dict exists $swapped $name]} continue
+      set twin [slvt_twin $cell]
+      if {$twin eq ""} continue
+      dict set swapped $name [list $cell [get_property $cell ref_name]]
+      replace_cell $cell $twin
+      incr count
+    }
+  }
+  eco_note "round $round: [llength $ends] endpoints below $margin ps, $count cells to SLVT, [eco_format [eco_figures]]"
+  if {$count == 0} break
+}
+
+# Take back the swaps on paths that now miss hold
+for {set round 1} {$round <= $rounds} {incr round} {
+  if {[sta::worst_slack -min -corner fast] >= $hold_floor} break
+  set ends [find_timing_paths -path_delay min -corner fast -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max $hold_floor]
+  set count 0
+  foreach path_end $ends {
+    dict for {name cell} [path_instances $path_end] {
+      if {![dict exists $swapped $name]} continue
+      replace_cell $cell [lindex [get_lib_cells */[lindex [dict get $swapped $name] 1]] 0]
+      dict unset swapped $name
+      incr count
+    }
+  }
+  eco_note "hold round $round: [llength $ends] endpoints below $hold_floor ps, $count cells back to LVT, [eco_format [eco_figures]]"
+  if {$count == 0} break
+}
+dict set ::eco_counts added 0
+dict set ::eco_counts resized [dict size $swapped]
+dict set ::eco_counts removed 0
+dict set ::eco_counts moved 0
+dict set ::eco_counts nets 0
+eco_note "[dict size $swapped] cells on SLVT, estimated [eco_format [eco_figures]]"
+
+# Time the result on freshly extracted wires
+set violations_after [eco_violations]
+set after [eco_write_unchecked]
+eco_summary $before $after $violations_before $violations_after
+
+# Keep the result if it is no worse
+set tolerance 0.5
+set failures {}
+if {$violations_after > $violations_before} {
+  lappend failures "router violations rose from $violations_before to $violations_after"
+}
+if {[dict get $after hold_wns] < $hold_floor - $tolerance} {
+  lappend failures [format "hold WNS %.1f ps below %.1f ps" [dict get $after hold_wns] $hold_floor]
+}
+if {[dict get $after setup_wns] < [dict get $before setup_wns] - $tolerance} {
+  lappend failures [format "setup WNS fell from %.1f to %.1f ps" [dict get $before setup_wns] [dict get $after setup_wns]]
+}
+eco_commit $failures $before
