@@ -5,7 +5,8 @@
 # +16.0 ps, extracted -135.0 ps). This ECO changes no wire: the LVT cells on
 # the paths that still miss setup on the extraction take their SLVT twins,
 # which have the same footprint and pins, so the routed wires stay as they
-# are and the extraction after the swap differs only by the pin loads.
+# are and the extraction after the swap differs only by the pin loads. The
+# drivers of pins over their slew or capacitance limit take their twins too.
 # Swaps that make a hold path fail at the fast corner are taken back. The
 # flow bars SLVT for logic and gives it to the clock tree (specification,
 # clock paragraph); the own SLVT share limit (SLVT_SHARE_LIMIT) still bounds
@@ -21,8 +22,10 @@ eco_note "setup margin $margin ps, up to $rounds rounds of swaps"
 # Time the input on its extracted wires
 set before [eco_time $eco_input ${eco_stem}_input.spef]
 eco_note "before: [eco_format $before]"
-if {[dict get $before setup_wns] >= 0.0} {
-  eco_keep_input "setup met on the extraction" $before
+
+# Pins over their slew and over their capacitance limits
+proc limit_counts {} {
+  return [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 
 # Load the input with those parasitics
@@ -35,6 +38,11 @@ if {$violations_before eq ""} {
 }
 eco_note "loaded, [eco_format [eco_figures]], $violations_before router violations"
 set hold_floor [expr {min([dict get $before hold_wns], 0.0)}]
+set limits_before [limit_counts]
+eco_note "pins over their slew and capacitance limits: [join $limits_before { and }]"
+if {[dict get $before setup_wns] >= 0.0 && $limits_before eq {0 0}} {
+  eco_keep_input "setup and the slew and capacitance limits met on the extraction" $before
+}
 
 # The instances on a path, from its startpoint to its endpoint, by name
 proc path_instances {path_end} {
@@ -99,6 +107,56 @@ for {set round 1} {$round <= $rounds} {incr round} {
   eco_note "hold round $round: [llength $ends] endpoints below $hold_floor ps, $count cells back to LVT, [eco_format [eco_figures]]"
   if {$count == 0} break
 }
+# Drivers of pins over their slew or capacitance limit take their SLVT twins
+# The setup rounds repair on their estimate and check no slew on the new
+# extraction: run 042's second round left five pins of one 19-load net up
+# to 1.9 ps over the 320 ps slew limit. The stronger twin drives the same
+# wire, so no route changes here either.
+proc limit_violators {} {
+  set file $::env(OBJECTS_DIR)/${::eco_stem}_limits.rpt
+  report_check_types -max_slew -max_capacitance -violators > $file
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+      lappend pins $name
+    }
+  }
+  return [lsort -unique $pins]
+}
+proc find_pin {name} {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  }
+  return $pin
+}
+for {set round 1} {$round <= $rounds} {incr round} {
+  set violators [limit_violators]
+  if {[llength $violators] == 0} break
+  set count 0
+  foreach name $violators {
+    set pin [find_pin $name]
+    if {$pin eq ""} {
+      eco_fail "no pin $name of the limit report"
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+      set cell [get_cells -of_objects $driver]
+      set cell_name [get_full_name $cell]
+      set twin [slvt_twin $cell]
+      if {$twin eq "" || [dict exists $swapped $cell_name]} continue
+      dict set swapped $cell_name [list $cell [get_property $cell ref_name]]
+      replace_cell $cell $twin
+      incr count
+    }
+  }
+  eco_note "limit round $round: [llength $violators] pins over their slew or capacitance limit, $count drivers to SLVT, now [join [limit_counts] { and }]"
+  if {$count == 0} break
+}
+set limits_after [limit_counts]
+
 dict set ::eco_counts added 0
 dict set ::eco_counts resized [dict size $swapped]
 dict set ::eco_counts removed 0
@@ -110,6 +168,7 @@ eco_note "[dict size $swapped] cells on SLVT, estimated [eco_format [eco_figures
 set violations_after [eco_violations]
 set after [eco_write_unchecked]
 eco_summary $before $after $violations_before $violations_after
+puts [format "  %-34s %12s %12s" "pins over slew, capacitance limits" [join $limits_before /] [join $limits_after /]]
 
 # Keep the result if it is no worse
 set tolerance 0.5
@@ -119,6 +178,11 @@ if {$violations_after > $violations_before} {
 }
 if {[dict get $after hold_wns] < $hold_floor - $tolerance} {
   lappend failures [format "hold WNS %.1f ps below %.1f ps" [dict get $after hold_wns] $hold_floor]
+}
+foreach kind {slew capacitance} was $limits_before now $limits_after {
+  if {$now > $was} {
+    lappend failures "pins over their $kind limit rose from $was to $now"
+  }
 }
 if {[dict get $after setup_wns] < [dict get $before setup_wns] - $tolerance} {
   lappend failures [format "setup WNS fell from %.1f to %.1f ps" [dict get $before setup_wns] [dict get $after setup_wns]]
