@@ -7,6 +7,11 @@ lists the placed boxes and KLayout draws them: macros grey, standard cells
 coloured by their top-level unit, repair buffers and taps dark, clock
 buffers and gates yellow, signal pins white and the clock pin as a yellow
 square. No wiring is drawn, so the power mesh hides nothing.
+
+With IMAGE_PATH_CELLS naming a file of instance names, one a line in path
+order (runs/worst_path.tcl writes one), those cells are joined by a white
+line from the first to the last and marked with white squares; the launch
+clock's buffers and gates are left out.
 """
 
 import os
@@ -78,7 +83,7 @@ def draw(rows, png_path, width, height):
     layout.dbu = 0.001
     top = layout.create_cell("placed")
     colours = {name: colour for name, colour in units.items()}
-    colours.update(other=other, macro=macro, pin=pin, clock=clock, die=0x202020)
+    colours.update(other=other, macro=macro, pin=pin, clock=clock, die=0x202020, path=0xFFFFFF)
     layers = {name: layout.layer(index, 0) for index, name in enumerate(colours)}
 
     # Give each unnamed gate the unit of the cells it drives
@@ -108,6 +113,24 @@ def draw(rows, png_path, width, height):
             box = db.Box(centre.x - 2500, centre.y - 2500, centre.x + 2500, centre.y + 2500)
             kind = "clock"
         top.shapes(layers[kind]).insert(box)
+
+    # The path's cells, joined in order
+    if os.environ.get("IMAGE_PATH_CELLS"):
+        # The database keeps the netlist's escapes in its names, and timing
+        # reports drop them
+        centres = {row[5].replace("\\", ""): db.Box(int(row[1]), int(row[2]), int(row[3]), int(row[4])).center()
+                   for row in rows if row[0] in ("cell", "clock", "macro")}
+        with open(os.environ["IMAGE_PATH_CELLS"]) as handle:
+            names = [line.strip().replace("\\", "") for line in handle if line.strip()]
+        missing = [name for name in names if name not in centres]
+        if missing or not names:
+            raise SystemExit(f"layout_image: path cells not in the layout: {missing[:5]}")
+        # Clock buffers and gates at the head of a path are the launch clock's
+        clock_cells = {row[5].replace("\\", "") for row in rows if row[0] == "clock"}
+        points = [centres[name] for name in names if name not in clock_cells]
+        top.shapes(layers["path"]).insert(db.Path(points, 400))
+        for point in points:
+            top.shapes(layers["path"]).insert(db.Box(point.x - 1200, point.y - 1200, point.x + 1200, point.y + 1200))
 
     view = lay.LayoutView()
     view.set_config("background-color", "#000000")

@@ -1,16 +1,16 @@
 name,figure,value
 coucal_ha-a0,bench_cycles,35946
 coucal_ha-a0,bench_lookups_per_cycle,0.898
-coucal_ha-a0,cell_area_um2,9141.32
+coucal_ha-a0,cell_area_um2,8697.03
 coucal_ha-a0,core_area_um2,28175.6
 coucal_ha-a0,die_area_um2,28926.7
-coucal_ha-a0,excepted_endpoints,4510
+coucal_ha-a0,excepted_endpoints,4500
 coucal_ha-a0,exceptions,18
-coucal_ha-a0,hold_slack_ns,-0.002321
+coucal_ha-a0,hold_slack_ns,0.003197
 coucal_ha-a0,max_delays_ns,16.176
 coucal_ha-a0,period_ns,1.176
-coucal_ha-a0,power_mw,62.3239
-coucal_ha-a0,setup_slack_ns,-0.112728
-coucal_ha-a0,synth_cells,53390
-coucal_ha-a0,timed_endpoints,39214
-coucal_ha-a0,wire_length_um,736657
+coucal_ha-a0,power_mw,59.7147
+coucal_ha-a0,setup_slack_ns,0.007639
+coucal_ha-a0,synth_cells,52894
+coucal_ha-a0,timed_endpoints,39994
+coucal_ha-a0,wire_length_um,689357

@@ -2,33 +2,35 @@
 
 Coucal-HA is one home-agent and snoop-filter slice of a 24-slice CPU-GPU server chip, in ASAP7 at 850 MHz. It routes its own cluster's requests to their home slice (the line address modulo 24), and for the lines homed here it orders requests per line in a conflict tracker, looks them up in a 4,096-entry directory held in eight 256x128 SRAM macros, and sends snoops, memory requests and completions over credit-based mesh-stop channels. Deferred requests wait in two 128x64 macros. Two revisions come from one RTL tree: A0, the base, and B0, which adds read combining.
 
-![A0 placed and routed, run 041](runs/041-routed-units.png)
+![A0 signed off, run 042](runs/042-final-units.png)
 
-The picture is run 041's routed A0 database, cells only: the eight directory macros in the north row (bank 0 west, bank 1 east) with their logic channels, the deferred-queue pair in the south strip, and the cells coloured by unit (tracker blue, bank 0 purple, bank 1 cyan, deferred queue orange, ingress green, egress teal, selector red, decision magenta, snoop sequencer lime, configuration brown, clock buffers and gates yellow). The clock pin is the yellow square at the southwest corner.
+The picture is run 042's final A0 database, the one signed off, cells only: the eight directory macros in the north row (bank 0 west, bank 1 east) with their logic channels, the deferred-queue pair in the south strip, and the cells coloured by unit (tracker blue, bank 0 purple, bank 1 cyan, deferred queue orange, ingress green, egress teal, selector red, decision magenta, snoop sequencer lime, configuration brown, clock buffers and gates yellow). The clock pin is the yellow square at the southwest corner.
 
 ## Status
 
-Neither revision is signed off. A0 at the current flow is routed in detail with no router violation and run through `signoff` (logic, layout, decks and timing groups, run 041): it fails only setup at the slow corner, -24.3 ps on 83 endpoints after one setup ECO round, with hold at +5.5 ps, clock insertion 324.1 ps and skew 65.5 ps on extracted parasitics, and rtl, routing, drc, lvs, clocks, electrical, power and IR drop passing. The route owes that to a density cap of 55% over the south strip during global placement, which moves part of the tracker into the macro row's channels (runs 040 and 041). The global-route stage read +0.4 ps of setup on its estimate, which carries about a quarter less capacitance than the extraction on the worst path. The usage gate ahead of detailed routing now stands at 92% (run 041); that change came after run 041's route, so the next build reruns from the global-route stage. B0's strip cap is open: at 65% its tree stage's detailed placement failed, at 75% its global route overflows 3,393 times (run 041).
+A0 is signed off: `make signoff REVISION=a0` gives SIGNOFF PASS for coucal_ha-a0 and passes every own check (floorplan with utilization at placement, clock insertion and skew on extraction, SLVT share, scan shift, four-state), run 042 at commit b49ab98, with the figures in `runs/signoff.csv`. Setup at the slow corner is +7.6 ps and hold at the fast corner +3.2 ps on the extracted parasitics. The route owes its closure to a density cap of 55% over the south strip during global placement (runs 040 and 041); timing owes it to a fresh global route before the global-route stage's last repair, two setup ECO rounds on the extraction, and a threshold-voltage ECO that gives the LVT cells on the last failing paths their SLVT twins without changing a wire (run 042). `signoff`'s drc ran the deck on 62 of the die's 308 windows, as the command draws them, so the other windows are not checked. B0 is not signed off: it has no routed database. Its strip cap is open: at 65% its tree stage's detailed placement failed, at 75% its global route overflows 3,393 times (run 041).
+
+A0's routed figures below come from that sign-off run (run 042, commit b49ab98); B0's come from the runs named.
 
 | Target | Specification | A0 | B0 |
 |---|---|---|---|
 | Sustained lookups per cycle | at least 0.85 | 0.898 (testbench `workload`) | 0.892 (testbench `workload`) |
 | Lookup latency without contention | at most 8 cycles | 7 or 8 cycles (`latency`) | 7 or 8 cycles (`latency`) |
-| Setup at SS, 0.63 V, 100 C, 5% OCV | slack at least 0 | -24.3 ps routed and extracted, 83 endpoints, after one setup ECO round (`signoff`, run 041); -112.7 ps in run 014 | -1.7 ps after the tree (run 024) |
-| Hold at FF | slack at least 0 | +5.5 ps routed and extracted (`signoff`, run 041) | +9.8 ps after the tree (run 024) |
-| Utilization at placement | 51% (A0), about 55% (B0) | 50.7% (run 041); 50.9% in run 019 | 56.7% (run 021) |
+| Setup at SS, 0.63 V, 100 C, 5% OCV | slack at least 0 | +7.6 ps routed and extracted (`signoff`, run 042); -112.7 ps in run 014 | -1.7 ps after the tree (run 024) |
+| Hold at FF | slack at least 0 | +3.2 ps routed and extracted (`signoff`, run 042) | +9.8 ps after the tree (run 024) |
+| Utilization at placement | 51% (A0), about 55% (B0) | 50.7% (run 042); 54.4% routed | 56.7% (run 021) |
 | Outline | about 3:2, frozen | die 216.0 by 133.9 um (1.61), 28,926 um2 | the same outline and pin order |
-| Placed cells | measured size | 52,712 at placement, 55,067 routed (run 041) | 60,502 at placement (run 021) |
-| SLVT share | at most 28% | 2.1% of 55,067 cells (run 041) | not built |
-| Clock insertion, skew | at most 350 ps, 80 ps | 324.1 ps, 65.5 ps on extracted parasitics (`make check-clock`, run 041) | tree built, not measured (run 024) |
-| Routing | M1 to M7, clean | no router violation, the router ending by itself after eight passes; `signoff` routing, drc and lvs pass (run 041) | global route overflows 3,393 times with a 75% strip cap (run 041) |
-| Static IR drop | within 2% per rail | `signoff` ir passes at 59.7 mW (run 041; the figures per rail are in its report) | not built |
+| Placed cells | measured size | 52,712 at placement, 55,200 routed (run 042) | 60,502 at placement (run 021) |
+| SLVT share | at most 28% | 2.9% of 55,200 cells (run 042) | not built |
+| Clock insertion, skew | at most 350 ps, 80 ps | 316.6 ps, 58.5 ps on extracted parasitics (`make check-clock`, run 042) | tree built, not measured (run 024) |
+| Routing | M1 to M7, clean | no router violation, the router ending by itself after nine passes; `signoff` routing, drc (62 of 308 windows) and lvs pass (run 042) | global route overflows 3,393 times with a 75% strip cap (run 041) |
+| Static IR drop | within 2% per rail | `signoff` ir passes at 59.7 mW (run 042; the figures per rail are in its report) | not built |
 | Coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | 100% of lines, 99.8% of branches |
 | Mutants caught | 85% of the general draw, 70% in control logic | 26 of 30, 20 of 20 | 26 of 30, 19 of 20 (one surviving mutant in the attach test) |
 
 The RTL was frozen at commit 1863695 with the outline. Three changes followed, each with a report as its reason: the tracker keeps its own copy of the read stage's bank and set (run 014's worst path), each register that the RTL held twice is held once (run 014's `rtl` check), and B0's read combining behind `COUCAL_READ_COMBINE`. A0's RTL, as the compiler sees it without the define, is unchanged by B0.
 
-What is closed: the interface and specification, the protocol models (`make model`, A0 and B0), the RTL of both revisions, the self-checking testbench and reference model with all runs passing under `signoff` for both revisions, coverage and mutants in CI for both, the constraints of both modes, and the flow to GDS with both ECO stages, deciding each stage by the content of its inputs. What is open stands in `signoff/pending` with its figure and reason: every routed check of A0 (routing, deck markers, shorts, setup, hold, clock slew, electrical, the clock targets). B0 has no routed database yet, so none of its checks after placement has run, and it has no rows there. The global-route capacity that run 018 calibrated on run 014's violation patch could not be met by the new netlist (7,322 overflow, run 022), so the route is judged at run 014's capacity again and detailed routing decides (run 023).
+What is closed: the interface and specification, the protocol models (`make model`, A0 and B0), the RTL of both revisions, the self-checking testbench and reference model with all runs passing under `signoff` for both revisions, coverage and mutants in CI for both, the constraints of both modes, the flow to GDS with its ECO stages, deciding each stage by the content of its inputs, A0's sign-off (run 042) and A0's hand-off views (`make handoff`, run 042: each mode's SDC stands alone and gives the same worst slacks in a fresh session). `signoff/pending` is empty. What is open: B0's placement, route and sign-off, its hand-off views, the integration and closure notes, and release 1.0.
 
 ## Known weaknesses
 
@@ -47,7 +49,10 @@ What is closed: the interface and specification, the protocol models (`make mode
 * `set_global_routing_region_adjustment` raised the capacity of the layers it was given by about five times instead of lowering it in the installed OpenROAD (run 039), so the flow derates no region of the global route.
 * The global router never sees the trunk's double spacing, which returns only for the detailed router, because the global router drops the rule net by net whenever overflow is left anywhere (run 022).
 * The nets that a repair on the global route makes or changes are estimated from the placement until they are routed, and the route carries about 1.27 times the estimate's wire capacitance (run 031): run 034's second timing repair ended at -0.3 ps by its own count and read -70.1 ps once its nets were routed. The stage therefore repairs slew and timing in turns (run 034). Raising the estimate to the route's figures for the whole flow made the clock worse and was not taken (run 032).
-* The global-route stage's figures hold only for its own route: its end database, routed again from scratch, read -202.6 ps of setup and -22.5 ps of hold against the stage's -45.8 ps and +7.1 ps, with two long wires of the worst path on the resistive lower layers (run 034). With the layers' resistance in the route's cost for the critical nets (run 037) the stage starts from -37.0 ps instead of -317.9 ps, and its end database routed again from scratch reads -15.5 ps against the stage's +0.6 ps; how the figures hold on extraction has not been measured.
+* The global-route stage's figures hold only for its own route: its end database, routed again from scratch, read -202.6 ps of setup and -22.5 ps of hold against the stage's -45.8 ps and +7.1 ps, with two long wires of the worst path on the resistive lower layers (run 034). With the layers' resistance in the route's cost for the critical nets (run 037) the stage starts from -37.0 ps instead of -317.9 ps, and its end database routed again from scratch reads -15.5 ps against the stage's +0.6 ps. On extraction after detailed routing, run 041 read -102.4 ps against the stage's +0.4 ps, and run 042, with the fresh route, -34.1 ps against -2.3 ps.
+* A0's setup closes on a small margin and in part by chance: each setup ECO round routes the whole block again, and each new route moves the worst paths by tens of ps (estimates of +26.7, +21.0 and +16.0 ps read -22.6, -16.0 and -135.0 ps once routed, runs 041 and 042). The threshold-voltage ECO closes the misses left (426 cells to SLVT gave 23.6 ps in run 042) only while they stay that small. An incremental route of the ECO's nets among the kept wires stuck at 743 violations on run 041's database.
+* The global-route stage ends near zero on its own incremental routes, while a fresh route of the same netlist reads 60 to 130 ps worse; the stage therefore routes afresh before its last repair (run 042), and its last figure again rests on the incremental routes of that repair's nets. The routed database still read -34.1 ps before the ECOs.
+* The hold ECO's pass-through copies its input with the input's date, so each later `make` runs that two-minute pass-through again, with the same result (run 042).
 * The trunk's middle node buffer stands in the fullest part of M6, over the tracker, and the global route takes its wire to the western half over twice its length and partly below M6, so that half arrives about 40 ps late and the balance on the route can only slow the other half (run 033).
 * The tree stage estimates every clock wire as M6, while the leaf nets route on the signal layers and the global route detours the trunk's long wires and puts parts of them on M2 to M5. Every register arrives about 100 ps later on the global route than the tree stage estimates (runs 023 and 028). Lead buffers for the long trunk wires, routing the trunk after the other nets, balancing it on estimated wires with its root moved, and building the tree for M4 wires did not bring the clock within its limits on the global route (runs 026 and 028).
 * The tree stage balances the trunk on bare pins from its second sizing pass on, because a resized buffer loses its nets' wire parasitics until the next estimate, so the balance that it reports does not hold on wires. Estimating again after each pass was tried with the root moved and came out worse at the end of the global-route stage, so the flow keeps the fault for now (run 028). Any script that resizes cells and then reads timing without a new estimate has the same hazard.
@@ -74,7 +79,7 @@ The project needs these tools, all installed on the build machine:
 | `make signoff` | rebuilds the block to GDS through both ECOs, runs the full `signoff` and the own checks (floorplan targets, clock insertion and skew, scan shift, four-state); `RECORD=1` records the figures in `runs/signoff.csv` |
 | `make bench`, `make coverage`, `make mutants` | those `signoff` checks alone |
 | `make model` | both Murphi models, about 7 minutes |
-| `make synth`, `make floorplan`, `make place`, `make dplace`, `make cts`, `make eco-setup`, `make eco-hold`, `make route`, `make final` | the flow of one revision (`REVISION=a0` or `b0`) up to that stage, one database each under `build/REVISION/` |
+| `make synth`, `make floorplan`, `make place`, `make dplace`, `make cts`, `make eco-setup`, `make eco-vt`, `make eco-hold`, `make route`, `make final` | the flow of one revision (`REVISION=a0` or `b0`) up to that stage, one database each under `build/REVISION/` |
 | `make timing-place` | slow-corner setup and fast-corner hold of the global placement, functional mode |
 | `make check-floorplan` | utilization, outline, keep-outs, pin sides, pin order, clock-pin corner, macro orientation, scan chains, routing layers and SLVT share (`CHECK_ODB` for another stage) |
 | `make check-clock` | clock insertion delay, skew and SLVT share after the tree (`CHECK_ODB`, `CHECK_SPEF` for the routed block) |
@@ -85,7 +90,7 @@ The project needs these tools, all installed on the build machine:
 | `make pin-order` | writes `constraints/coucal_ha.pins` from the A0 placement |
 | `make handoff` | the hand-off views of one revision from its final database into `build/REVISION/handoff/`: GDS, abstract LEF, Liberty at the slow and fast corners, netlists with and without physical cells, SPEF, standalone SDC of each mode, pin order and timing reports (`doc/handoff.rst`) |
 
-The route target runs global routing (`5_1_grt.odb`), detailed routing and fill (`5_3_fillcell.odb`), the setup ECO (`eco_setup.tcl`, giving `5_4_eco_setup.odb`) and the hold ECO (`eco_hold.tcl`, giving `5_5_eco_hold.odb`). Each ECO script reads the database named by `ECO_INPUT` and writes `ECO_OUTPUT` with its SDC beside it, both in the results folder. The last ECO's database and SDC are copied to `5_route.odb` and `5_route.sdc`, which the finish stage reads.
+The route target runs global routing (`5_1_grt.odb`), detailed routing and fill (`5_3_fillcell.odb`), two rounds of the setup ECO (`eco_setup.tcl`, giving `5_4_eco_setup_1.odb` and `5_4_eco_setup.odb`; each round routes the whole block again and keeps its input when its result is worse), the threshold-voltage ECO (`eco_vt.tcl`, giving `5_4_eco_vt.odb`: the LVT cells on paths still below 5 ps of setup slack, and the drivers of pins over their slew or capacitance limit, take their SLVT twins without any wire change) and the hold ECO (`eco_hold.tcl`, giving `5_5_eco_hold.odb`). Each ECO script reads the database named by `ECO_INPUT` and writes `ECO_OUTPUT` with its SDC beside it, both in the results folder. The last ECO's database and SDC are copied to `5_route.odb` and `5_route.sdc`, which the finish stage reads.
 
 CI runs three groups as background jobs: the function checks of A0, those of B0, and the flow of A0 to placement. The flow takes a quarter of `CI_JOBS` (8 unless set, and at least 2 threads), and the two function groups share the rest. Each group writes its log to `build/ci/function-a0.log`, `build/ci/function-b0.log` or `build/ci/flow.log`, which is printed when the group ends, and the summary counts the steps of all three. A group that stops without giving its counts is counted as a failed step.
 

@@ -52,3 +52,4 @@ on the macros' typical-only views, so every figure is an estimate.
 | [039](039-tracker-patch-placement.rst) | the tracker patch's cause, four placement attempts at the tree stage and bare global route (none taken), two router passes on the patch screen, and the usage gate ahead of detailed routing (taken) | -2.1 (halo), -1.5 (screen) after the tree; fences -607.9 before repair | not read | +9.7 (halo), +9.0 (screen) after the tree | run 037 none; halo none; screen 379; screen and halo 572 | screen: 32,588 violations after two passes, 4,035 in the patch, 16,082 west of it | not read | 55,180 (halo), 55,005 (screen) after the tree | not read |
 | [040](040-strip-density-cap.rst) | density caps over the south strip at global placement (E5 to E8) with the tree stage and a bare global route; two router passes on the whole-strip cap of 55% (not taken yet) | -3.0 (cap 55%), -15.5 (cap 50%) after the tree | not read | +9.4 (cap 55%), +7.9 (cap 50%) after the tree | cap 55% none, 7 gate bins over 85%; patch cap 55% 507 | cap 55%: 10,252 violations after two passes, 3,393 in the patch, 4,470 in the macro row | not read | not read | not read |
 | [041](041-strip-cap-routed.rst) | A0 with the south strip capped at 55% (taken), routed in detail to no violation, setup ECO, final and `signoff --only logic,layout,decks,timing`; B0 screens at 65% and 75% | -24.3 (routed and extracted, after the setup ECO) | -0.64 | +5.5 (extracted) | none (global route); gate 7 bins, 91.3% | 0 router violations; rtl, routing, drc, lvs pass | 8,673 (signoff) | 55,067 (final) | 50.7% (placement) |
+| [042](042-fresh-route-vt-eco.rst) | A0 from the global-route stage with a fresh route before its last repair (taken), two setup ECO rounds and the threshold-voltage ECO (taken), final, full `make signoff` with SIGNOFF PASS and every own check, hand-off views | +7.6 (`signoff`) | 0.00 | +3.2 (`signoff`) | none (global route); gate fullest bin 91.2% | 0 router violations; routing, drc (62 of 308 windows), lvs pass | 8,697 (`signoff`) | 55,200 (final) | 50.7% (placement) |
