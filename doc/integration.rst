@@ -1,7 +1,7 @@
 Coucal-HA integration
 =====================
 
-Coucal-HA is one home-agent and snoop-filter slice, and the chip carries 24 of them, one at each mesh stop. Each slice is a flat hard block in ASAP7 with ten SRAM macros, on a die of 216.000 by 133.920 um (28,926.7 um2, run 014). The mesh stop abuts the south edge, the cluster request port is on the north edge and the register ring on the east edge. Resets, the slice number and the test ports are on the west edge. The two revisions, A0 and B0 (A0 with read combining), have the same outline, pin order and power grid, and a slot on the chip takes either of them.
+Coucal-HA is one home-agent and snoop-filter slice, and the chip carries 24 of them, one at each mesh stop. Each slice is a flat hard block in ASAP7 with ten SRAM macros, on a die of 216.000 by 133.920 um (28,926.7 um2, run 042). The mesh stop abuts the south edge, the cluster request port is on the north edge and the register ring on the east edge. Resets, the slice number and the test ports are on the west edge. The two revisions, A0 and B0 (A0 with read combining), have the same outline, pin order and power grid, and a slot on the chip takes either of them.
 
 Signals route inside the block on M1 to M7, and M8 and M9 carry its power grid. The abstract view blocks each layer that the block occupies over its whole outline, and you must not plan chip wiring across a slice.
 
@@ -25,118 +25,34 @@ Clocks
      - east edge, 20.316 um from the south edge, M4
      - the ring node and scan chain 8
 
-The ``clk`` pin sits at the southwest corner, where the chip's clock spine enters each slice. Inside the block the clock is buffered at the pin by a BUFx24 and runs as a trunk of large buffers, given M6 and M7, to a node at the middle of the taps, one tap net for each region of registers or clock gates (38 regions in run 030). The trunk halves the taps at each node down to groups of at most 19 (one node and two groups for A0's 38 taps, run 034), and each group buffer drives a branch buffer for each of its taps; a balanced tree is built below each tap net. The trunk nets are routed at double spacing. Each SRAM clock pin hangs on the register tree through a buffer. The specification gives the structure and its reasons (section Floorplan).
+The ``clk`` pin sits at the southwest corner, where the chip's clock spine enters each slice. Inside the block the clock is buffered at the pin by a BUFx24 and runs as a trunk of large buffers, given M6 and M7, to the taps, one tap net for each region of registers or clock gates. The trunk halves the taps at each node down to groups of at most 19, so A0's 38 taps take one node and two groups, and each group buffer drives a branch buffer for each of its taps. A balanced tree is built below each tap net, and each SRAM clock pin hangs on the register tree through a buffer. The trunk nets are routed at double spacing. The specification gives the structure and its reasons (section Floorplan).
 
-The top level balances all 24 slices against an insertion delay of at most 350 ps and a skew of at most 80 ps inside the slice. Both are measured at the slow corner from the ``clk`` pin to the register and SRAM clock pins, as the latest rising arrival and as the spread between the earliest and latest arrival.
+The top level balances all 24 slices against an insertion delay of at most 350 ps and a skew of at most 80 ps inside the slice. Both are measured at the slow corner from the ``clk`` pin to the register and SRAM clock pins, as the latest rising arrival and as the spread between the earliest and latest arrival. ``make check-clock`` measured them on A0's final database with its extracted parasitics, over 8,897 register and 10 SRAM clock pins (run 042).
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 26 11 11 11 11
+   :widths: 50 20 30
 
-   * - Tree
-     - Stage and parasitics
-     - Insertion (ps)
-     - Mean (ps)
-     - Earliest (ps)
-     - Skew (ps)
-   * - target (requirement)
+   * - Figure
+     - Limit
+     - A0, run 042 (estimate)
+   * - insertion delay, latest arrival
+     - at most 350 ps
+     - 316.6 ps
+   * - mean arrival at the registers
      -
-     - at most 350
+     - 285.8 ps
+   * - earliest arrival
      -
+     - 258.1 ps
+   * - skew
+     - at most 80 ps
+     - 58.5 ps
+   * - arrival at the SRAM clock pins
      -
-     - at most 80
-   * - tree from the pin, earlier netlist (run 014)
-     - routed, extracted
-     - 415.4
-     - 359.2
-     - 312.5
-     - 102.9
-   * - trunk, one level (run 019)
-     - after the tree stage, estimated from the placement
-     - 312.4
-     - 285.7
-     - 263.5
-     - 49.0
-   * - trunk with group buffers, the current flow (run 022)
-     - after the tree stage, estimated from the placement
-     - 338.8
-     - 314.9
-     - 275.9
-     - 62.9
-   * - the same tree (run 023)
-     - global route
-     - 445.8
-     - 377.2
-     - 335.2
-     - 110.6
-   * - trunk balanced on estimated wires, root moved, not taken (run 028)
-     - after the tree stage, estimated from the placement
-     - 322.0
-     - 298.0
-     - 281.8
-     - 40.3
-   * - the same tree (run 028)
-     - global route, without repair
-     - 463.0
-     - 409.6
-     - 380.6
-     - 82.4
-   * - the same tree (run 028)
-     - end of the flow's global-route stage
-     - 540.1
-     - 461.5
-     - 403.0
-     - 137.1
-   * - halving trunk without tap buffers, not taken alone (run 029)
-     - after the tree stage, estimated from the placement
-     - 292.5
-     - 273.7
-     - 237.6
-     - 54.9
-   * - the same tree (run 029)
-     - global route, without repair
-     - 497.5
-     - 404.4
-     - 355.9
-     - 141.6
-   * - the same trunk with the deferred-queue pair west, the current flow (run 030)
-     - after the tree stage, estimated from the placement
-     - 313.6
-     - 290.3
-     - 260.8
-     - 52.8
-   * - the same tree (run 030)
-     - global route, without repair
-     - 385.4
-     - 350.0
-     - 297.6
-     - 87.8
-   * - the same tree, balanced again on the route ahead of the timing repair (run 033)
-     - end of the flow's global-route stage
-     - 395.1
-     - 349.7
-     - 302.3
-     - 92.8
-   * - groups of up to 19 taps, one node level, the current flow (run 034)
-     - after the tree stage, estimated from the placement
-     - 290.6
-     - 269.1
-     - 234.3
-     - 56.3
-   * - the same tree (run 034)
-     - end of the flow's global-route stage
-     - 360.1
-     - 327.1
-     - 285.2
-     - 74.9
-   * - the same tree, resistance-aware global routing, the current flow (run 037)
-     - end of the flow's global-route stage
-     - 310.6
-     - 285.8
-     - 252.2
-     - 58.4
+     - 279.5 to 297.2 ps
 
-Only run 014 was measured on extracted parasitics, and it missed both limits. Up to run 028 the trunk was balanced on bare pins, because a resized buffer loses its wire parasitics until the next estimate; the balance now estimates again after each resize. Every trunk so far met both limits on the placement's estimate and missed them on the global route, because the global route put the trunk's wires through the full middle of the south strip, partly on the slower layers below M6 (run 029). With the deferred-queue pair moved west that region is less full, and that trunk's global route missed the insertion limit by 35 ps and the skew limit by 8 ps before the route's own balance (run 030). The trunk's middle node buffer stands in the fullest part of M6, over the tracker, and the wire to its western half is routed over twice its length, partly below M6, so that half arrives about 40 ps late and the balance on the route can only slow the other half (run 033). With one node level instead of two, the trunk ended the global-route stage 10 ps over the insertion limit and within the skew limit (run 034), and with the layers' resistance in the global route's cost for the clock and the critical nets it ends that stage within both limits, at 310.6 ps and 58.4 ps (run 037); no figure since run 014 is from extracted parasitics. The mean (column three) is over the registers for the tree stage and over every register clock pin for the global route. No target applies to ``ring_clk``, and its insertion delay and skew have not been measured. Its tree is built by the tree builder alone.
+No target applies to ``ring_clk``, and its tree is built by the tree builder alone. Sign-off puts the mean arrival at its registers at 93.3 ps at the slow corner (run 042). Its insertion delay and skew are not reported.
 
 Pins
 ----
@@ -257,10 +173,12 @@ The constraints give each port a share of the cycle outside the block. Each budg
 
 Each reset path is also bounded by 1,176 ps in functional mode and by 10 ns in shift mode, counting the 590 ps outside, and hold is not checked on it. ``slice_id`` reaches the ring domain within 5 ns. The standalone constraints of the hand-off name the reference register pin of each budget (the hand-off views document, section Standalone constraints).
 
+Sign-off takes the mean clock arrival midway between each register's early and late arrival. In run 042 it puts the mean of ``clk`` at 265.5 ps at the slow corner, 211.1 ps at the typical and 182.6 ps at the fast corner, and every register at a ``clk`` port lies within 24.1 ps of that mean. These arrivals are estimates (section SRAM timing views).
+
 Power grid and IR drop
 ----------------------
 
-The block has one supply pair, VDD and VSS. Its supply pins are the M9 straps, ten per rail (run 014), and the chip's grid must connect to all of them. The exact shapes are in the abstract view.
+The block has one supply pair, VDD and VSS. Its supply pins are the M9 straps, ten per rail, each 1.6 um wide and running from 1.071 to 132.849 um along y (run 042). The chip's grid must connect to all of them. The exact shapes are in the abstract view.
 
 .. list-table::
    :header-rows: 1
@@ -297,23 +215,27 @@ The block has one supply pair, VDD and VSS. Its supply pins are the M9 straps, t
 
 On M8 and M9 the VDD and VSS straps of each pitch stand 1.6 um apart. The grid is defined in ``flow/scripts/pdn.tcl``.
 
-The requirement allows a static IR drop of 2% per rail, and the drops of the block and the chip add. The block's drop was analysed with the grid fed at its M9 pins, the workload's activity on the final netlist and the requirement's macro power (1.5 mW per 256x128 macro and 0.6 mW per 128x64 macro), for 62.3 mW in all (run 014). It rests on an estimated macro power and has not been repeated on a later netlist.
+The requirement allows a static IR drop of 2% per rail (the specification, section Budgets), and the drops of the block and the chip add. Sign-off analysed the block's drop statically with ideal supplies at the ten M9 pins of each rail, on the final A0 database (run 042). It took the power of the workload run at the typical corner, 59.7 mW in all, which is also the block's power estimate for the chip. The activity comes from a simulation without cell delays, so glitch power is left out. The macros' power is only what their typical view and the macro power of the specification give, so the drop is an estimate.
 
 .. list-table::
    :header-rows: 1
+   :widths: 10 16 24 26 24
 
    * - Rail
      - Budget
-     - Block (run 014, estimate)
+     - Block (run 042, estimate)
+     - Worst point
      - Left for the chip's grid
    * - VDD
-     - 2%
-     - 1.37%
-     - 0.63%
+     - 2% (14 mV)
+     - 1.18% (8.29 mV)
+     - deferred-queue SRAM ``u_defer.u_sram0`` at (88.4, 24.0) um
+     - 0.82% (5.71 mV)
    * - VSS
-     - 2%
-     - 1.32%
-     - 0.68%
+     - 2% (14 mV)
+     - 1.14% (8.01 mV)
+     - a leaf clock buffer at (80.0, 127.4) um
+     - 0.86% (5.99 mV)
 
 The block's sign-off limit is the whole 2% per rail, and no smaller share is reserved for it. Your grid down to the M9 pins must stay within what the block leaves.
 
@@ -342,14 +264,21 @@ Tie ``scan_en`` and ``test_mode`` low in functional use. In scan shift both are 
    * - Chains
      - Ports
      - Domain
-   * - 0 to 7
-     - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - Flops in A0 (run 042)
+   * - 0 to 6
+     - ``scan_in[6:0]``, ``scan_out[6:0]``
      - ``clk``
+     - 1,112 each
+   * - 7
+     - ``scan_in[7]``, ``scan_out[7]``
+     - ``clk``
+     - 1,109
    * - 8
      - ``scan_in[8]``, ``scan_out[8]``
      - ``ring_clk``
+     - 70
 
-The last routed database holds 8,959 scan flip-flops on the nine chains (run 014). Each domain is cut into strips by location, one chain to a strip, and the eight ``clk`` chains are of about equal length. Each stage inverts the shifted data, because the scan flip-flop has only an inverted output. The flow lists each chain with its length and its flops in ``scan_chains.txt`` in the revision's results folder, and ``make check-scan`` shifts through all nine chains of the final netlist.
+Scan flip-flops are assigned to the chains after global placement, each domain cut into strips by location, one chain to a strip. Once the clock tree is built, each chain takes its flops in groups by leaf clock net, from the latest arrival to the earliest. Each stage inverts the shifted data, because the scan flip-flop has only an inverted output. The flow lists each chain with its length and its flops in ``scan_chains.txt`` in the revision's results folder. In run 042 the nine chains of A0 hold 8,963 scan flip-flops in all, and ``make check-scan`` shifted through every chain of the final netlist and passed.
 
 The SRAM macros stay enabled during shift, and a shift overwrites directory and deferred-queue words. Apply a core reset after scan test and before functional traffic. Its sweep restores a valid directory.
 
@@ -369,36 +298,45 @@ SRAM timing views
 
 The Liberty views of both macros (``fakeram_256x128`` and ``fakeram7_128x64``) hold one typical corner at 0.7 V and 25 C. The flow loads that same view into both the slow and the fast corner (``flow/config.mk``), and the constraints of both modes derate the macro cells by 10% early and late, against 5% for the other cells. The following figures therefore rest on the typical view and are estimates:
 
-* all setup and hold slacks and clock figures in this guide and in the run records,
+* every setup and hold slack in this guide and in the run records, and the port budgets' reference arrivals,
+* the clock figures (insertion delay, skew and mean arrival),
 * the macro arcs in both Liberty models of the hand-off,
-* the power and IR drop, which use the requirement's macro power rather than the view's.
+* the power and the IR drop, which take the macros' power from their typical view and from the specification's macro power (1.5 mW per 256x128 macro and 0.6 mW per 128x64 macro).
 
-The GDS leaves the SRAM cells empty, because their views have no layout.
+The GDS leaves the SRAM cells empty, because their views have no layout. Layout checks treat the macros as black boxes with their LEF pins.
 
 Hand-off views and status
 -------------------------
 
-``make handoff`` writes the views of one revision from its final database: GDS, abstract LEF, Liberty at the slow and fast corners, netlists, SPEF, the standalone constraints of both modes, the pin order and the timing reports. Their contents and limits are described in the hand-off views document.
+``make handoff`` writes the views of one revision from its final database: GDS, abstract LEF, Liberty at the slow and fast corners, netlists, SPEF, the standalone constraints of both modes, the pin order and the timing reports. Their contents and limits are described in the hand-off views document. A0's views were written from the signed-off database in run 042, and each mode's standalone constraints, read alone in a fresh session, gave the same worst slacks as the originals to 0.001 ps.
 
-Neither revision is signed off. A0 was last routed and taken through the full sign-off on an earlier netlist (run 014). The current A0 netlist routes globally without overflow at run 014's capacity, its detailed route was stopped after nine passes with 2,048 violations left (run 025), and its clock misses both targets on the global route (runs 023 and 028). It has no routed database and therefore no full hand-off yet. B0 has been taken through its tree stage, and its global route overflowed (run 024) until its deferred-queue pair was moved west (run 027). Views of an earlier stage can still be written, as the hand-off views document describes (section Earlier stages). ``signoff/pending`` lists each open item with its figure. The main ones are:
+A0 is signed off (run 042, commit b49ab98). The full sign-off run gives SIGNOFF PASS with 28 checks passed, and the project's own checks of the floorplan, clock, scan shift and four-state reset all pass. ``signoff/pending`` is empty. The table gives the figures that integration needs, all from run 042.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 26 74
 
    * - Item
-     - Latest figure
-   * - routing
-     - 1,923 router violations after seven iterations (run 014), and the current netlist routed globally without overflow, 2,048 router violations after nine passes, stopped (runs 023 and 025)
-   * - deck markers, shorts
-     - 154 markers in seven rules and 80 shorts, in the same patch (run 014)
-   * - setup at SS
-     - -112.7 ps routed (run 014), -0.3 ps after the tree stage and -141.0 ps at the end of the global-route stage on the current netlist (runs 022 and 023)
-   * - hold at FF
-     - -2.3 ps routed (run 014), +10.0 ps after the tree stage and -1.9 ps at the end of the global-route stage (runs 022 and 023)
-   * - clock slew, electrical
-     - 25 clock pins over 60 ps at TT and 386 pins over 320 ps at SS (run 014)
+     - A0, run 042
+   * - setup, functional mode
+     - +7.6 ps at the slow corner on the extracted parasitics (estimate)
+   * - setup, shift mode
+     - +524.4 ps at the slow corner (estimate)
+   * - hold
+     - +3.2 ps at the fast corner in either mode (estimate)
    * - clock insertion and skew
-     - see Clocks
-   * - register match with the RTL
-     - 668 registers unmatched on the routed database (run 014), fixed in the RTL and not yet routed
+     - within both limits (estimate, section Clocks)
+   * - power and static IR drop
+     - power of the workload and the drop on each rail, within the 2% limit (estimate, section Power grid and IR drop)
+   * - routing
+     - no router violation on the final database, and the sign-off routing check passes
+   * - design rules
+     - The deck ran on 62 of the die's 308 windows and passed them. The other windows are not checked, and 44,217 markers in 17 rules that stock blocks also break are not judged.
+   * - layout against netlist
+     - Passes. ASAP7 has no LVS deck, so the GDS's metal and vias were traced to the cells' pins and no device was extracted.
+   * - antenna
+     - not run, because the kit has no antenna rules
+   * - netlist against RTL
+     - Passes with ``scan_en`` and ``test_mode`` low only, and the scan outputs are not compared. 140 of 28,547 compare points rest on 20,000 random cycles rather than a proof.
+
+B0's RTL, bench, coverage and mutants pass. B0 has the same outline, pin order and power grid as A0 but is not yet placed and routed to sign-off, so it has no hand-off views yet. Every layout figure in this document is A0's.
