@@ -339,4 +339,4 @@ A0 is signed off (run 042, commit b49ab98). The full sign-off run gives SIGNOFF 
    * - netlist against RTL
      - Passes with ``scan_en`` and ``test_mode`` low only, and the scan outputs are not compared. 140 of 28,547 compare points rest on 20,000 random cycles rather than a proof.
 
-B0's RTL, bench, coverage and mutants pass. B0 has the same outline, pin order and power grid as A0 but is not yet placed and routed to sign-off, so it has no hand-off views yet. Every layout figure in this document is A0's.
+B0's RTL, bench, coverage and mutants pass. B0 has the same outline, pin order and power grid as A0. It is placed and routed globally without overflow, but it is not routed in detail or signed off, so it has no hand-off views yet (run 043). Every layout figure in this document is A0's.

@@ -8,33 +8,33 @@ The picture is run 042's final A0 database, the one signed off, cells only: the 
 
 ## Status
 
-A0 is signed off: `make signoff REVISION=a0` gives SIGNOFF PASS for coucal_ha-a0 and passes every own check (floorplan with utilization at placement, clock insertion and skew on extraction, SLVT share, scan shift, four-state), run 042 at commit b49ab98, with the figures in `runs/signoff.csv`. Setup at the slow corner is +7.6 ps and hold at the fast corner +3.2 ps on the extracted parasitics. The route owes its closure to a density cap of 55% over the south strip during global placement (runs 040 and 041); timing owes it to a fresh global route before the global-route stage's last repair, two setup ECO rounds on the extraction, and a threshold-voltage ECO that gives the LVT cells on the last failing paths their SLVT twins without changing a wire (run 042). `signoff`'s drc ran the deck on 62 of the die's 308 windows, as the command draws them, so the other windows are not checked. B0 is not signed off: it has no routed database. Its strip cap is open: at 65% its tree stage's detailed placement failed, at 75% its global route overflows 3,393 times (run 041).
+A0 is signed off: `make signoff REVISION=a0` gives SIGNOFF PASS for coucal_ha-a0 and passes every own check (floorplan with utilization at placement, clock insertion and skew on extraction, SLVT share, scan shift, four-state), run 042 at commit b49ab98, with the figures in `runs/signoff.csv`. Setup at the slow corner is +7.6 ps and hold at the fast corner +3.2 ps on the extracted parasitics. The route owes its closure to a density cap of 55% over the south strip during global placement (runs 040 and 041); timing owes it to a fresh global route before the global-route stage's last repair, two setup ECO rounds on the extraction, and a threshold-voltage ECO that gives the LVT cells on the last failing paths their SLVT twins without changing a wire (run 042). `signoff`'s drc ran the deck on 62 of the die's 308 windows, as the command draws them, so the other windows are not checked. B0 is not signed off: it has no routed database. Its placement caps the south strip at 80%, the middle channel at 25% and the placer's target density at 0.90, and its global-route stage ends without overflow at -9.2 ps of setup, but 16 bins of the strip are over the usage gate ahead of detailed routing (97.0% at the fullest, against 92%), so the flow stops there (run 043). `signoff run --release` passes for A0 (run 043's record).
 
-A0's routed figures below come from that sign-off run (run 042, commit b49ab98); B0's come from the runs named.
+A0's routed figures below come from that sign-off run (run 042, commit b49ab98); B0's come from the runs named. The closure note in doc/ gives the margins of both revisions and what the read combining cost, and the integration note what the chip needs from a slice.
 
 | Target | Specification | A0 | B0 |
 |---|---|---|---|
 | Sustained lookups per cycle | at least 0.85 | 0.898 (testbench `workload`) | 0.892 (testbench `workload`) |
 | Lookup latency without contention | at most 8 cycles | 7 or 8 cycles (`latency`) | 7 or 8 cycles (`latency`) |
-| Setup at SS, 0.63 V, 100 C, 5% OCV | slack at least 0 | +7.6 ps routed and extracted (`signoff`, run 042); -112.7 ps in run 014 | -1.7 ps after the tree (run 024) |
-| Hold at FF | slack at least 0 | +3.2 ps routed and extracted (`signoff`, run 042) | +9.8 ps after the tree (run 024) |
-| Utilization at placement | 51% (A0), about 55% (B0) | 50.7% (run 042); 54.4% routed | 56.7% (run 021) |
+| Setup at SS, 0.63 V, 100 C, 5% OCV | slack at least 0 | +7.6 ps routed and extracted (`signoff`, run 042); -112.7 ps in run 014 | -9.2 ps at the end of the global-route stage, +0.9 ps after the tree (run 043) |
+| Hold at FF | slack at least 0 | +3.2 ps routed and extracted (`signoff`, run 042) | +8.8 ps at the end of the global-route stage (run 043) |
+| Utilization at placement | 51% (A0), about 55% (B0) | 50.7% (run 042); 54.4% routed | 56.5% (run 043) |
 | Outline | about 3:2, frozen | die 216.0 by 133.9 um (1.61), 28,926 um2 | the same outline and pin order |
-| Placed cells | measured size | 52,712 at placement, 55,200 routed (run 042) | 60,502 at placement (run 021) |
+| Placed cells | measured size | 52,712 at placement, 55,200 routed (run 042) | 60,152 at placement (run 043) |
 | SLVT share | at most 28% | 2.9% of 55,200 cells (run 042) | not built |
-| Clock insertion, skew | at most 350 ps, 80 ps | 316.6 ps, 58.5 ps on extracted parasitics (`make check-clock`, run 042) | tree built, not measured (run 024) |
-| Routing | M1 to M7, clean | no router violation, the router ending by itself after nine passes; `signoff` routing, drc (62 of 308 windows) and lvs pass (run 042) | global route overflows 3,393 times with a 75% strip cap (run 041) |
+| Clock insertion, skew | at most 350 ps, 80 ps | 316.6 ps, 58.5 ps on extracted parasitics (`make check-clock`, run 042) | not measured on a route |
+| Routing | M1 to M7, clean | no router violation, the router ending by itself after nine passes; `signoff` routing, drc (62 of 308 windows) and lvs pass (run 042) | global route without overflow; 16 strip bins over the 92% usage gate, not routed in detail (run 043) |
 | Static IR drop | within 2% per rail | `signoff` ir passes at 59.7 mW (run 042; the figures per rail are in its report) | not built |
 | Coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | 100% of lines, 99.8% of branches |
 | Mutants caught | 85% of the general draw, 70% in control logic | 26 of 30, 20 of 20 | 26 of 30, 19 of 20 (one surviving mutant in the attach test) |
 
 The RTL was frozen at commit 1863695 with the outline. Three changes followed, each with a report as its reason: the tracker keeps its own copy of the read stage's bank and set (run 014's worst path), each register that the RTL held twice is held once (run 014's `rtl` check), and B0's read combining behind `COUCAL_READ_COMBINE`. A0's RTL, as the compiler sees it without the define, is unchanged by B0.
 
-What is closed: the interface and specification, the protocol models (`make model`, A0 and B0), the RTL of both revisions, the self-checking testbench and reference model with all runs passing under `signoff` for both revisions, coverage and mutants in CI for both, the constraints of both modes, the flow to GDS with its ECO stages, deciding each stage by the content of its inputs, A0's sign-off (run 042) and A0's hand-off views (`make handoff`, run 042: each mode's SDC stands alone and gives the same worst slacks in a fresh session). `signoff/pending` is empty. What is open: B0's placement, route and sign-off, its hand-off views, the integration and closure notes, and release 1.0.
+What is closed: the interface and specification, the protocol models (`make model`, A0 and B0), the RTL of both revisions, the self-checking testbench and reference model with all runs passing under `signoff` for both revisions, coverage and mutants in CI for both, the constraints of both modes, the flow to GDS with its ECO stages, deciding each stage by the content of its inputs, A0's sign-off (run 042) and A0's hand-off views (`make handoff`, run 042: each mode's SDC stands alone and gives the same worst slacks in a fresh session). `signoff/pending` is empty. What is open: B0's route and sign-off, its hand-off views, and release 1.0.
 
 ## Known weaknesses
 
-* The tracker match path, which B0 extends with the attach condition, is not among B0's worst paths at detailed placement (run 020), but it has not been timed after B0's clock tree.
+* B0's setup is +0.9 ps after the tree stage and -9.2 ps at the end of the global-route stage (run 043); it has not been timed on a detailed route, so whether the tracker match path, which B0 extends with the attach condition, limits it is not known.
 * Four mutants of the general draw survive. Three change nothing at the ports (an opcode only the ingress filter sees, a hit flag whose miss case reads all zeros, a clock gate whose half-cycle shift no pop can meet), and one changes the completion round robin only in a pointer state that the testbench does not reach. The testbench guide lists them.
 * A flit sent to the slice without a credit is dropped without a count, and the victim choice is a rotating pointer per bank rather than a per-set not-recently-used state.
 * The protocol models leave out the reset epoch and uncorrectable ECC errors, and the deadlock of eviction and request entries was not reproduced at the models' size. The B0 message model runs three clusters and at most four requests a round, without transaction numbers or the two refusals (the protocol models guide lists what it leaves out).
