@@ -59,7 +59,7 @@ A0's route closed once the global placement capped the south strip at 55% densit
 B0
 --
 
-B0 is placed at the specification's utilization, and after the tree stage its setup slack (+0.9 ps) is no worse than A0's (-3.0 ps). Its global-route stage ends without overflow at -9.2 ps, but the route fills 16 bins of the south strip beyond the usage gate ahead of detailed routing (97.0% at the fullest, against 92%), so B0 is not routed in detail and not signed off (run 043).
+B0 is placed at the specification's utilization, and after the tree stage its setup slack (+0.9 ps) is no worse than A0's (-3.0 ps). Its global-route stage ends without overflow at -9.2 ps, but the route fills 16 bins of the south strip beyond the usage gate ahead of detailed routing (97.0% at the fullest, against 92%), so B0 is not routed in detail and not signed off. A detailed route started past the gate still had 58,337 violations after three passes, where A0's had 9,367 (run 043).
 
 A0's strip cap of 55% leaves B0's extra cells no room in the macro row's channels. With the strip capped at 75%, bank 1's registers moved into the middle channel, west of bank 1's first SRAM, and 1,598 nets crossed that SRAM on M6, the only layer with east-west tracks over it, where A0 has 817 (run 041). A second cap of 25% over the middle channel brings the crossings below A0's, and a cap of 0.90 on the placer's target density keeps room for the trunk's buffers in the tree stage. With the strip at 75% the global route then overflowed over bank 1's second SRAM, where bank 1's logic in its two channels exchanges write data and read results. With the strip at 80% the route has no overflow, and the strip's own east-west tracks are what run short, as they were for A0 before its strip cap (run 043). No placement tried so far passes both.
 

@@ -129,8 +129,19 @@ overflowed, and at 80% the strip is over the gate, so B0 has no placement
 yet that passes both with this floorplan.
 
 Detailed routing was started with ``ROUTE_USAGE_GATE=report`` as a probe
-of whether the router clears those bins (12 threads); its outcome is not
-part of this record.
+of whether the router clears those bins (12 threads), and stopped after
+three passes, since the count did not fall as A0's did:
+
+=========================  ============  ==========
+router violations after    A0, run 042   B0, X9
+=========================  ============  ==========
+the first pass             35,357        80,487
+the second pass            10,403        53,815
+the third pass             9,367         58,337
+=========================  ============  ==========
+
+The gate's prediction holds for B0: this route will not end clean in a
+usable time.
 
 Other runs
 ----------
@@ -147,7 +158,8 @@ Decided
   stage's input list was written again after a change to the comments of
   ``place-b0.mk`` alone, so that the stage was not run a second time with
   the same settings.
-* Open: B0 fails the usage gate in the strip. A placement between X8 and
+* Open: B0 fails the usage gate in the strip, and its detailed route
+  stood at 58,337 violations after three passes. A placement between X8 and
   A0's strip density with the channels relieved some other way (the SRAM
   pair of bank 1 mirrored, or fewer cells in the tracker's entries) comes
   next. B0 is not signed off.

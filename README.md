@@ -8,7 +8,7 @@ The picture is run 042's final A0 database, the one signed off, cells only: the 
 
 ## Status
 
-A0 is signed off: `make signoff REVISION=a0` gives SIGNOFF PASS for coucal_ha-a0 and passes every own check (floorplan with utilization at placement, clock insertion and skew on extraction, SLVT share, scan shift, four-state), run 042 at commit b49ab98, with the figures in `runs/signoff.csv`. Setup at the slow corner is +7.6 ps and hold at the fast corner +3.2 ps on the extracted parasitics. The route owes its closure to a density cap of 55% over the south strip during global placement (runs 040 and 041); timing owes it to a fresh global route before the global-route stage's last repair, two setup ECO rounds on the extraction, and a threshold-voltage ECO that gives the LVT cells on the last failing paths their SLVT twins without changing a wire (run 042). `signoff`'s drc ran the deck on 62 of the die's 308 windows, as the command draws them, so the other windows are not checked. B0 is not signed off: it has no routed database. Its placement caps the south strip at 80%, the middle channel at 25% and the placer's target density at 0.90, and its global-route stage ends without overflow at -9.2 ps of setup, but 16 bins of the strip are over the usage gate ahead of detailed routing (97.0% at the fullest, against 92%), so the flow stops there (run 043). `signoff run --release` passes for A0 (run 043's record).
+A0 is signed off: `make signoff REVISION=a0` gives SIGNOFF PASS for coucal_ha-a0 and passes every own check (floorplan with utilization at placement, clock insertion and skew on extraction, SLVT share, scan shift, four-state), run 042 at commit b49ab98, with the figures in `runs/signoff.csv`. Setup at the slow corner is +7.6 ps and hold at the fast corner +3.2 ps on the extracted parasitics. The route owes its closure to a density cap of 55% over the south strip during global placement (runs 040 and 041); timing owes it to a fresh global route before the global-route stage's last repair, two setup ECO rounds on the extraction, and a threshold-voltage ECO that gives the LVT cells on the last failing paths their SLVT twins without changing a wire (run 042). `signoff`'s drc ran the deck on 62 of the die's 308 windows, as the command draws them, so the other windows are not checked. B0 is not signed off: it has no routed database. Its placement caps the south strip at 80%, the middle channel at 25% and the placer's target density at 0.90, and its global-route stage ends without overflow at -9.2 ps of setup, but 16 bins of the strip are over the usage gate ahead of detailed routing (97.0% at the fullest, against 92%), so the flow stops there. A detailed route started past the gate as a probe still had 58,337 violations after three passes and was stopped (run 043). `signoff run --release` passes for A0 (run 043's record).
 
 A0's routed figures below come from that sign-off run (run 042, commit b49ab98); B0's come from the runs named. The closure note in doc/ gives the margins of both revisions and what the read combining cost, and the integration note what the chip needs from a slice.
 
