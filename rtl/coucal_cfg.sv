@@ -26,7 +26,7 @@ module coucal_cfg
   input  logic        bad_request,
   input  logic        lookup_done,
   input  logic        sweep_done,
-  input  logic [1:0]  epoch
+  input  logic [EPOCH_BITS-1:0] epoch
 );
 
 `ifdef COUCAL_READ_COMBINE
@@ -196,7 +196,7 @@ module coucal_cfg
         read_value = lookups_next;
       end
       REG_STATUS: begin
-        read_value = {29'd0, epoch, sweep_done};
+        read_value = 32'({epoch, sweep_done});
       end
       REG_BAD_REQUESTS: begin
         read_value = 32'(bad_requests_next);

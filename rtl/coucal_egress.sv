@@ -262,7 +262,8 @@ module coucal_egress
       mem_flit.opcode = MEM_READ;
       mem_flit.entry = onehot_index(64'(mem_pick[DEPTH-1:0]));
       mem_flit.generation = mem_generation;
-      mem_flit.epoch = epoch;
+      mem_flit.epoch = epoch[EPOCH_LOW_BITS-1:0];
+      mem_flit.epoch_high = epoch[EPOCH_BITS-1:EPOCH_LOW_BITS];
       mem_flit.data_cluster = mem_requester;
       mem_flit.transaction = mem_transaction;
     end

@@ -15,7 +15,9 @@ package coucal_pkg;
   localparam int ENTRY_BITS = 6;
   localparam int EVICT_ENTRIES = 8;
   localparam int EVICT_ENTRY_BITS = 3;
-  localparam int EPOCH_BITS = 2;
+  localparam int EPOCH_BITS = 16;
+  localparam int EPOCH_LOW_BITS = 2;
+  localparam int EPOCH_HIGH_BITS = EPOCH_BITS - EPOCH_LOW_BITS;
   localparam int ACK_COUNT_BITS = 5;
   localparam int COMPLETION_COUNT_BITS = 8;
   localparam int IN_BUFFER_DEPTH = 8;
@@ -71,7 +73,8 @@ package coucal_pkg;
   localparam int SNP_EPOCH_LSB = 28;
   localparam int SNP_COMPLETION_COUNT_LSB = 30;
   localparam int SNP_LINE_LSB = 38;
-  localparam int SNP_RESERVED_LSB = 76;
+  localparam int SNP_EPOCH_HIGH_LSB = 76;
+  localparam int SNP_RESERVED_LSB = 90;
 
   // Snoop opcodes
   localparam logic [1:0] SNOOP_SHARE = 2'd0;
@@ -80,10 +83,11 @@ package coucal_pkg;
   localparam logic [1:0] SNOOP_BACK_INVALIDATE = 2'd3;
 
   typedef struct packed {
-    logic [19:0] reserved;
+    logic [5:0] reserved;
+    logic [EPOCH_HIGH_BITS-1:0] epoch_high;
     logic [LINE_BITS-1:0] line;
     logic [COMPLETION_COUNT_BITS-1:0] completion_count;
-    logic [EPOCH_BITS-1:0] epoch;
+    logic [EPOCH_LOW_BITS-1:0] epoch;
     logic generation;
     logic [ENTRY_BITS-1:0] entry;
     logic eviction;
@@ -100,7 +104,8 @@ package coucal_pkg;
   localparam int RSP_ENTRY_LSB = 8;
   localparam int RSP_GENERATION_BIT = 14;
   localparam int RSP_EPOCH_LSB = 15;
-  localparam int RSP_RESERVED_LSB = 17;
+  localparam int RSP_EPOCH_HIGH_LSB = 17;
+  localparam int RSP_RESERVED_LSB = 31;
 
   // Response opcodes
   localparam logic [1:0] RSP_ACK_CLEAN = 2'd0;
@@ -109,8 +114,9 @@ package coucal_pkg;
   localparam logic [1:0] RSP_RESERVED = 2'd3;
 
   typedef struct packed {
-    logic [14:0] reserved;
-    logic [EPOCH_BITS-1:0] epoch;
+    logic reserved;
+    logic [EPOCH_HIGH_BITS-1:0] epoch_high;
+    logic [EPOCH_LOW_BITS-1:0] epoch;
     logic generation;
     logic [ENTRY_BITS-1:0] entry;
     logic eviction;
@@ -146,18 +152,20 @@ package coucal_pkg;
   localparam int MEM_LINE_LSB = 11;
   localparam int MEM_DATA_CLUSTER_LSB = 49;
   localparam int MEM_TRANSACTION_LSB = 54;
-  localparam int MEM_RESERVED_LSB = 62;
+  localparam int MEM_EPOCH_HIGH_LSB = 62;
+  localparam int MEM_RESERVED_LSB = 76;
 
   // Memory opcodes
   localparam logic [1:0] MEM_READ = 2'd0;
   localparam logic [1:0] MEM_WRITE = 2'd1;
 
   typedef struct packed {
-    logic [33:0] reserved;
+    logic [19:0] reserved;
+    logic [EPOCH_HIGH_BITS-1:0] epoch_high;
     logic [TRANSACTION_BITS-1:0] transaction;
     logic [CLUSTER_BITS-1:0] data_cluster;
     logic [LINE_BITS-1:0] line;
-    logic [EPOCH_BITS-1:0] epoch;
+    logic [EPOCH_LOW_BITS-1:0] epoch;
     logic generation;
     logic [ENTRY_BITS-1:0] entry;
     logic [1:0] opcode;

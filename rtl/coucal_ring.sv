@@ -37,6 +37,7 @@ module coucal_ring
   logic                  in_pass;
   logic [2:0]            reply_count;
   logic                  request_q;
+  logic                  core_ready_sync;
   logic                  core_ready;
   logic                  acknowledge_sync;
   logic                  header_arrives;
@@ -54,8 +55,19 @@ module coucal_ring
     .clk       (ring_clk),
     .rst_n_in  (core_rst_n),
     .test_mode (test_mode),
-    .rst_n_out (core_ready)
+    .rst_n_out (core_ready_sync)
   );
+
+  // Sample the core reset's assertion once more before the node uses it
+  // The synchronizer's output falls at any time, and the state, the request and the frame's reply bits each
+  // take it as data, so without this register they could see one assertion at different edges.
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      core_ready <= 1'b0;
+    end else begin
+      core_ready <= core_ready_sync;
+    end
+  end
 
   coucal_sync #(
     .WIDTH (1)

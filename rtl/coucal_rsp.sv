@@ -100,7 +100,7 @@ module coucal_rsp
   // Accept a response that its entry waits for, in the current epoch and generation
   assign snoop_ack = (response_q.opcode == RSP_ACK_CLEAN) || (response_q.opcode == RSP_ACK_DIRTY);
   assign fill_ack = (response_q.opcode == RSP_FILL_ACK) && !response_q.eviction;
-  assign accepted = response_q_valid && (response_q.epoch == epoch) && entry_exists && entry_valid && (response_q.generation == entry_generation) && ((snoop_ack && entry_ack_waiting) || (fill_ack && entry_fill_waiting));
+  assign accepted = response_q_valid && ({response_q.epoch_high, response_q.epoch} == epoch) && entry_exists && entry_valid && (response_q.generation == entry_generation) && ((snoop_ack && entry_ack_waiting) || (fill_ack && entry_fill_waiting));
   assign blocked = accepted && (response_q.opcode == RSP_ACK_DIRTY) && entry_write_due;
 
   assign rsp_ack = accepted && snoop_ack && !blocked;

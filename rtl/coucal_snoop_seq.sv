@@ -174,7 +174,8 @@ module coucal_snoop_seq
     snoop_flit.eviction = eviction;
     snoop_flit.entry = onehot_index(eviction ? 64'(current_list[DEPTH +: EVICT_ENTRIES]) : 64'(current_list[DEPTH-1:0]));
     snoop_flit.generation = generation;
-    snoop_flit.epoch = epoch;
+    snoop_flit.epoch = epoch[EPOCH_LOW_BITS-1:0];
+    snoop_flit.epoch_high = epoch[EPOCH_BITS-1:EPOCH_LOW_BITS];
     snoop_flit.line = {line_q, slice_low};
   end
 

@@ -187,6 +187,7 @@ module coucal_tracker
   logic [3:0]                list_count;
   logic                      accept_rule;
   logic                      loop_hold;
+  logic                      starve_hold;
   logic                      take_blocked;
   logic                      take_ready;
   logic                      append_ready_now;
@@ -251,8 +252,17 @@ module coucal_tracker
   logic [1:0]                loop_stage_op;
   logic                      loop_stage_dirty;
   logic [CLUSTER_BITS-1:0]   loop_stage_requester;
+  logic                      decide_bank;
+  logic [SET_BITS-1:0]       decide_set;
   logic [WAYS-1:0]           busy_next;
   logic                      unlooked_next;
+
+  // Replaying misses
+  logic [1:0]                starve_valid;
+  logic [1:0][SET_BITS-1:0]  starve_set;
+  logic [1:0][ENTRY_BITS-1:0] starve_entry;
+  logic                      starve_record;
+  logic                      starve_done;
 
   // Eviction allocation and retirement
   logic [EVICT_ENTRIES-1:0]  evict_free_onehot;
@@ -315,12 +325,17 @@ module coucal_tracker
   // Hold a head of the looping set until the loop's eviction entry is visible
   assign loop_hold = loop_stage_valid && (head_q[Q_BANK_BIT] == loop_stage_bank) && (head_q[Q_SET_LSB +: SET_BITS] == loop_stage_set);
 
+  // Hold a head of a set whose miss replays for want of a victim, until that miss has looked up
+  // The miss may take a valid way only once no entry of its set is before its loop, and a stream of new entries
+  // to the set would keep one there at every loop. Holding the head lets the set's entries finish.
+  assign starve_hold = starve_valid[head_q[Q_BANK_BIT]] && (head_q[Q_SET_LSB +: SET_BITS] == starve_set[head_q[Q_BANK_BIT]]);
+
   // Take the head
   // An append waits while a list pop is pending, so the deferred queue never writes one list's pointers twice in
   // a cycle and the pop is ready in the next cycle. A new request waits while an eviction entry hands its list
   // over, so the hand-over has the free entry. These conditions come from registers, off the match path.
   assign take_blocked = (evict_retiring != '0) || replay_valid;
-  assign take_ready = head_valid && accept_rule && !loop_hold && !take_blocked;
+  assign take_ready = head_valid && accept_rule && !loop_hold && !starve_hold && !take_blocked;
   assign append_ready_now = take_ready && append_ready && !pop_valid;
   assign head_take = take_ready && ((append_ready && !pop_valid) || !any_match);
   assign allocate = head_take && !any_match;
@@ -527,6 +542,8 @@ module coucal_tracker
     loop_stage_dirty <= read_stage_dirty;
     loop_stage_requester <= read_stage_requester;
     decide_op <= loop_stage_op;
+    decide_bank <= loop_stage_bank;
+    decide_set <= loop_stage_set;
     decide_dirty <= loop_stage_dirty;
     decide_requester <= loop_stage_requester;
   end
@@ -562,7 +579,9 @@ module coucal_tracker
 
   // Build the busy-way mask and the unlooked test for the set being read
   // An entry that missed is left out of the unlooked test, because its line cannot be in the set before its own
-  // lookup installs it. Otherwise two misses to one full set would replay each other without end.
+  // lookup installs it. Otherwise two misses to one full set would replay each other without end. The head counts
+  // only in a cycle in which it takes an entry, because a head that waits holds no line of the set, and in the
+  // loop's own cycle the loop hold keeps it waiting.
   // The loop outcome reaches the entries a cycle late, in the decide stage, because the loop's outputs arrive too
   // late to cross the tracker in their own cycle. The bank read in that decide cycle is of the same bank, so the
   // outcome is taken here from the decide stage directly.
@@ -570,7 +589,7 @@ module coucal_tracker
 
   always_comb begin
     busy_next = '0;
-    unlooked_next = head_valid && (head_q[Q_BANK_BIT] == read_bank) && (head_q[Q_SET_LSB +: SET_BITS] == read_set);
+    unlooked_next = allocate && (head_q[Q_BANK_BIT] == read_bank) && (head_q[Q_SET_LSB +: SET_BITS] == read_set);
     for (int e = 0; e < DEPTH; e++) begin
       if (entry_live[e] && (request_q[e][Q_BANK_BIT] == read_bank) && (request_q[e][Q_SET_LSB +: SET_BITS] == read_set)) begin
         if (result_looked[e]) begin
@@ -590,6 +609,28 @@ module coucal_tracker
   always_ff @(posedge clk) begin
     loop_busy_ways <= busy_next;
     loop_set_unlooked <= unlooked_next;
+  end
+
+  // Record the first replaying miss of each bank, and release it when its lookup finishes
+  // A miss replays only when it needs a valid victim, because an ECC replay is not a miss.
+  assign starve_record = result_valid && result_replay && result_missed && !starve_valid[decide_bank];
+  assign starve_done = result_valid && !result_replay && (result_entry == starve_entry[decide_bank]);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      starve_valid <= '0;
+    end else if (starve_record) begin
+      starve_valid[decide_bank] <= 1'b1;
+    end else if (starve_done) begin
+      starve_valid[decide_bank] <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (starve_record) begin
+      starve_set[decide_bank] <= decide_set;
+      starve_entry[decide_bank] <= result_entry;
+    end
   end
 
   // Decode the entry numbers once for every entry

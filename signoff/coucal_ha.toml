@@ -83,7 +83,7 @@ reason = "the read data and error flag are held in the core domain while the ack
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-reason = "the core reset is asserted asynchronously and released through a two-stage synchronizer in clk, and through one in ring_clk that tells the ring node that the core is out of reset"
+reason = "the core reset is asserted asynchronously and released through a two-stage synchronizer in clk, and through one in ring_clk whose output, asserted at any time, passes one more flip-flop in ring_clk before the ring node uses it, so every flip-flop of the node sees an assertion at the same edge"
 
 [[crossing]]
 scheme = "reset"
@@ -103,13 +103,13 @@ reason = "the completion's waiting-reader field is zero in A0 and the fields abo
 
 [[allow]]
 what = "constant_output"
-names = ["ms_mem_out_flit[1]", "ms_mem_out_flit[62]", "ms_mem_out_flit[63]", "ms_mem_out_flit[64]", "ms_mem_out_flit[65]", "ms_mem_out_flit[66]", "ms_mem_out_flit[67]", "ms_mem_out_flit[68]", "ms_mem_out_flit[69]", "ms_mem_out_flit[70]", "ms_mem_out_flit[71]", "ms_mem_out_flit[72]", "ms_mem_out_flit[73]", "ms_mem_out_flit[74]", "ms_mem_out_flit[75]", "ms_mem_out_flit[76]", "ms_mem_out_flit[77]", "ms_mem_out_flit[78]", "ms_mem_out_flit[79]", "ms_mem_out_flit[80]", "ms_mem_out_flit[81]", "ms_mem_out_flit[82]", "ms_mem_out_flit[83]", "ms_mem_out_flit[84]", "ms_mem_out_flit[85]", "ms_mem_out_flit[86]", "ms_mem_out_flit[87]", "ms_mem_out_flit[88]", "ms_mem_out_flit[89]", "ms_mem_out_flit[90]", "ms_mem_out_flit[91]", "ms_mem_out_flit[92]", "ms_mem_out_flit[93]", "ms_mem_out_flit[94]", "ms_mem_out_flit[95]"]
-reason = "the memory request has only the opcodes read (0) and posted write (1), so the opcode's upper bit is zero, and bits 95 to 62 are reserved"
+names = ["ms_mem_out_flit[1]", "ms_mem_out_flit[76]", "ms_mem_out_flit[77]", "ms_mem_out_flit[78]", "ms_mem_out_flit[79]", "ms_mem_out_flit[80]", "ms_mem_out_flit[81]", "ms_mem_out_flit[82]", "ms_mem_out_flit[83]", "ms_mem_out_flit[84]", "ms_mem_out_flit[85]", "ms_mem_out_flit[86]", "ms_mem_out_flit[87]", "ms_mem_out_flit[88]", "ms_mem_out_flit[89]", "ms_mem_out_flit[90]", "ms_mem_out_flit[91]", "ms_mem_out_flit[92]", "ms_mem_out_flit[93]", "ms_mem_out_flit[94]", "ms_mem_out_flit[95]"]
+reason = "the memory request has only the opcodes read (0) and posted write (1), so the opcode's upper bit is zero, and bits 95 to 76 are reserved"
 
 [[allow]]
 what = "constant_output"
-names = ["ms_snp_out_flit[76]", "ms_snp_out_flit[77]", "ms_snp_out_flit[78]", "ms_snp_out_flit[79]", "ms_snp_out_flit[80]", "ms_snp_out_flit[81]", "ms_snp_out_flit[82]", "ms_snp_out_flit[83]", "ms_snp_out_flit[84]", "ms_snp_out_flit[85]", "ms_snp_out_flit[86]", "ms_snp_out_flit[87]", "ms_snp_out_flit[88]", "ms_snp_out_flit[89]", "ms_snp_out_flit[90]", "ms_snp_out_flit[91]", "ms_snp_out_flit[92]", "ms_snp_out_flit[93]", "ms_snp_out_flit[94]", "ms_snp_out_flit[95]"]
-reason = "bits 95 to 76 of the snoop flit are reserved, sent as zero"
+names = ["ms_snp_out_flit[90]", "ms_snp_out_flit[91]", "ms_snp_out_flit[92]", "ms_snp_out_flit[93]", "ms_snp_out_flit[94]", "ms_snp_out_flit[95]"]
+reason = "bits 95 to 90 of the snoop flit are reserved, sent as zero"
 
 [[allow]]
 what = "unread_input"
@@ -123,8 +123,8 @@ reason = "the home side needs neither the destination field nor the address's of
 
 [[allow]]
 what = "unread_input"
-names = ["ms_rsp_in_flit[17]", "ms_rsp_in_flit[18]", "ms_rsp_in_flit[19]", "ms_rsp_in_flit[20]", "ms_rsp_in_flit[21]", "ms_rsp_in_flit[22]", "ms_rsp_in_flit[23]", "ms_rsp_in_flit[24]", "ms_rsp_in_flit[25]", "ms_rsp_in_flit[26]", "ms_rsp_in_flit[27]", "ms_rsp_in_flit[28]", "ms_rsp_in_flit[29]", "ms_rsp_in_flit[30]", "ms_rsp_in_flit[31]"]
-reason = "bits 31 to 17 of the response flit are reserved and ignored on input"
+names = ["ms_rsp_in_flit[31]"]
+reason = "bit 31 of the response flit is reserved and ignored on input"
 
 # Sustained workload for power
 [power]
