@@ -287,9 +287,10 @@ What the chip must guarantee
 
 The slice relies on its neighbours for the rules below, which the interface states in the sections named.
 
-* The mesh stop sends only with a credit, holds 4 flits per output channel and waits for the slice's input credits after reset (Credit channels).
+* The mesh stop sends only with a credit, holds 4 flits per output channel and waits for the slice's input credits after reset (Credit channels). In a core reset of the slice alone, it delivers or drops the flits that it holds from the slice and returns their credits before the slice sends again (Resets).
+* The chip asserts both resets together at power-up and resets the mesh stop and the attached clusters' coherent state with every core reset (Resets).
 * The mesh delivers on ``ms_req_in`` only lines homed at this slice, which the slice does not check (Address mapping).
-* The clusters keep evicted lines until the evict's completion, answer snoops in step with the completion count, answer each snoop once and send only the requests that their state allows. In B0 they also forward a combined read's line to the attached readers (Cluster obligations).
+* The clusters keep evicted lines until the evict's completion, answer snoops in step with the completion count, answer each snoop once and send only the requests that their state allows. Each cluster keeps fewer than 128 of the slice's completions in flight and restarts its count of them at every core reset of the slice. In B0 they also forward a combined read's line to the attached readers (Cluster obligations).
 * The memory controller answers each read with one fill acknowledgment and keeps same-address order for one slice's requests (Flit formats).
 * The chip treats an uncorrectable directory error, flagged in ``ERR_STATUS[0]``, as fatal (Registers).
 

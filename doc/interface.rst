@@ -226,20 +226,23 @@ Snoop flit (``ms_snp_out_flit``):
      - 1 when the tag names an eviction entry
    * - 26:21
      - entry
-     - tracker entry number
+     - the request entry's number, or the eviction entry's number 0 to 7 when bit 20 is set
    * - 27
      - generation
      - the entry's generation bit, which toggles each time the entry is allocated, taken over by its deferred list or handed an eviction entry's list
    * - 29:28
      - epoch
-     - the reset epoch
+     - bits 1:0 of the reset epoch
    * - 37:30
      - completion count
      - completions sent to the target cluster before this snoop, modulo 256 (a completion that leaves in the same cycle is not counted)
    * - 75:38
      - line
      - line address
-   * - 95:76
+   * - 89:76
+     - epoch
+     - bits 15:2 of the reset epoch
+   * - 95:90
      - reserved
      -
 
@@ -268,8 +271,11 @@ Snoop response flit (``ms_rsp_in_flit``):
      - echoed
    * - 16:15
      - epoch
-     - echoed
-   * - 31:17
+     - echoed, bits 1:0
+   * - 30:17
+     - epoch
+     - echoed, bits 15:2
+   * - 31
      - reserved
      -
 
@@ -313,10 +319,10 @@ Memory request flit (``ms_mem_out_flit``):
      - request entry number (read), 0 for a write
    * - 8
      - generation
-     - read only
+     - read only, 0 for a write
    * - 10:9
      - epoch
-     - read only
+     - bits 1:0 of the reset epoch, read only, 0 for a write
    * - 48:11
      - line
      - line address
@@ -326,7 +332,10 @@ Memory request flit (``ms_mem_out_flit``):
    * - 61:54
      - transaction
      - read: the requester's transaction number; write: 0
-   * - 95:62
+   * - 75:62
+     - epoch
+     - bits 15:2 of the reset epoch, read only, 0 for a write
+   * - 95:76
      - reserved
      -
 
@@ -335,7 +344,7 @@ The memory controller answers every read with one fill acknowledgment on the res
 Selector
 --------
 
-The selector takes one request from ``cl_req_data`` in each cycle where ``cl_req_valid`` and ``cl_req_ready`` are high, writes the home slice (the line address modulo 24) into the destination field, and sends the flit on ``ms_req_out`` with every other field unchanged. Requests leave in the order they were taken. ``cl_req_ready`` is low while the core is in reset and while the selector's pipeline cannot take another flit because the routed request channel has no credit.
+The selector takes one request from ``cl_req_data`` in each cycle where ``cl_req_valid`` and ``cl_req_ready`` are high, writes the home slice (the line address modulo 24) into the destination field, and sends the flit on ``ms_req_out`` with every other field unchanged except the reserved bits, which it sends as zero. Requests leave in the order they were taken. ``cl_req_ready`` is low while the core is in reset and while the selector's pipeline cannot take another flit because the routed request channel has no credit.
 
 Transactions
 ------------
@@ -409,16 +418,16 @@ Cluster obligations
 The slice relies on the clusters for the following.
 
 * A cluster keeps an evicted line, and answers snoops from it with data and dirty status, until the evict's completion arrives.
-* A cluster answers a snoop only after it has received as many completions from this slice as the snoop's completion count says, comparing modulo 256: it may answer once ``(received - count) mod 256 < 128``. A completion of a read counts as received only once the line's data has arrived too, because memory sends the data and the fill acknowledgment on separate paths. The channels are not ordered with each other, so without this rule a snoop could overtake the completion that granted the line.
+* A cluster answers a snoop only after it has received as many completions from this slice as the snoop's completion count says, comparing modulo 256: it may answer once ``(received - count) mod 256 < 128``. Fewer than 128 completions from this slice to one cluster may be in flight, sent and not yet counted as received. A completion of a read counts as received only once the line's data has arrived too, because memory sends the data and the fill acknowledgment on separate paths. The channels are not ordered with each other, so without this rule a snoop could overtake the completion that granted the line.
 * A cluster answers every snoop with exactly one acknowledgment, and reports dirty when its copy was modified. A snoop-share leaves the owner with a shared copy and sends the line to the forward cluster. A snoop-invalidate-forward sends the line to the forward cluster and invalidates the owner's copy. Snoop-invalidate and back-invalidate invalidate the copy.
 * A cluster sends at most one request a line at a time, and only requests that its state allows: read-shared and read-unique for a line it does not hold, read-unique for a line it shares, and evict for a line it holds.
 * In B0, a cluster that receives a completion with a non-zero waiting-reader field must send the filled line to every cluster named in that field before it answers any snoop of that line and before it sends another request for it. Memory sends the line only to the first requester, so an attached reader gets its data from this forward alone.
-* A cluster counts the completions it receives from this slice in the order in which the slice sent them. A completion of an attached reader counts as received once the forwarded line has arrived, so a later completion whose data came early from memory does not count ahead of it.
+* A cluster counts the completions it receives from this slice in the order in which the slice sent them. A completion of an attached reader counts as received once the forwarded line has arrived, so a later completion whose data came early from memory does not count ahead of it. A cluster restarts its count of completions from this slice at every core reset of the slice, a core reset alone included.
 
 Latency
 -------
 
-Without contention, the first flit of a lookup (a snoop, a memory read or a completion) is valid at its output port 7 cycles after the request flit was valid at ``ms_req_in``, or 8 cycles when the lookup waits one cycle for its bank's read slot. Contention means a full ingress buffer, another lookup or a B0 update pass in the same read slot, an output channel without credit or busy with another entry's flit, a replay, or a request that waits behind another one of the same line.
+Without contention, the first flit of a lookup (a snoop, a memory request or a completion) is valid at its output port 7 cycles after the request flit was valid at ``ms_req_in``, or 8 cycles when the lookup waits one cycle for its bank's read slot. Contention means a full ingress buffer, another lookup or a B0 update pass in the same read slot, an output channel without credit or busy with another entry's flit, a replay, a request held behind a replaying miss of its set, or a request that waits behind another one of the same line.
 
 Requests that meet
 ------------------
@@ -434,7 +443,7 @@ Requests that meet
    * - A read-shared and a read-shared that waits for its memory fill (B0)
      - The later one attaches when it arrives within the window given under `Read combining (B0)`_. It then gets no lookup of its own, and its completion follows the first requester's. Otherwise it waits as above.
    * - Two requests to one set, different lines
-     - Order is free. A lookup may replay, and no update is lost, because the later read of a set sees the earlier update through the pending-entry bypass.
+     - Order is free. A lookup may replay, and no update is lost, because the later read of a set sees the earlier update through the pending-entry bypass. A miss that replays for want of a valid victim holds the requests of its bank and set at the head of the request buffer until it has finished its lookup (one such miss per bank at a time), so it finishes in bounded time under any legal traffic.
    * - Two lookups for the same bank read slot
      - One goes first and the other waits for the bank's next read slot. Order between different lines is free.
    * - Two entries with flits for one output channel
@@ -446,18 +455,22 @@ Requests that meet
    * - A way mask write and lookups in flight
      - A lookup uses the mask that the register holds in its loop cycle.
    * - An error injection and directory writes
-     - The injection applies to the first directory update written after the register write reaches the core, then the register clears. In B0 the write of an update pass is a directory update.
+     - The injection applies to the first directory update written after the register write reaches the core, then the register clears. Every finished lookup writes its entry back, changed or not, except an evict of a line that the directory does not hold. In B0 the write of an update pass is a directory update. The sweep's writes are not directory updates and never take an injection.
 
 Resets
 ------
 
 ``rst_n`` and ``ring_rst_n`` are asserted asynchronously and released through two-stage synchronizers in their own domains.
 
-A core reset alone clears the home side, the selector and the configuration registers, abandons every transaction in flight and then sweeps the directory to invalid (256 cycles). During the reset ``cl_req_ready`` is low and no credit is returned. The ring node keeps running, and a ring access to this slice answers with the error flag. After the reset the slice returns the response credits at once and the request credits after the sweep. Each release of the core reset advances the 2-bit reset epoch, which the slice puts into every snoop and memory read, so late responses from before the reset are dropped and counted. The chip must apply a core reset together with a reset of the mesh stop, which drops flits to and from the slice, and of the attached clusters' coherent state. The slice still recovers from a core reset alone in mid-traffic: it never hangs, never counts an output credit above 4, and drops and counts every late response.
+A core reset alone clears the home side, the selector and the configuration registers, abandons every transaction in flight and then sweeps the directory to invalid (256 cycles). During the reset ``cl_req_ready`` is low and no credit is returned. The ring node keeps running, and a ring access to this slice answers with the error flag. After the reset the slice returns the response credits at once and the request credits after the sweep.
+
+A release of the core reset counts once ``rst_n`` has been high at three rising edges of ``clk``, and the core leaves reset at the third. A shorter one is ignored and the reset goes on. Each release advances the 16-bit reset epoch, which the slice puts into every snoop and memory read and which wraps after 65,536 releases. A late response from before a core reset is dropped and counted unless exactly a multiple of 65,536 core resets have been released since its request left.
+
+The chip must apply a core reset together with a reset of the mesh stop, which drops flits to and from the slice, and of the attached clusters' coherent state. The slice still recovers from a core reset alone in mid-traffic. It never hangs, never counts an output credit above 4, and drops and counts late responses as given above. In a core reset alone the mesh stop must deliver or drop the flits that it holds from the slice, and return their credits, before the slice sends again on that channel, because the slice's output counters restart at 4 and drop a credit that finds them full. The home side sends nothing before the sweep has ended.
 
 A ring reset alone clears the ring node only. The core keeps running, and its registers keep their values. A ring access in progress is lost and no reply is sent for it, but a write that had already reached the core may have taken effect.
 
-Both resets together also clear the reset epoch, so the first release after power-up gives epoch 1.
+Both resets together also clear the reset epoch, so the first release after power-up gives epoch 1, and the bound on late responses above holds only across core resets alone. Both resets count as together when one of them is asserted while the other is asserted or has been high at fewer than two rising edges of ``clk``, in any order of assertion and release.
 
 In B0 a core reset also abandons every attached reader, and no completion is sent for it. A ring reset alone leaves attached readers, update passes and their completions as they are.
 
@@ -487,7 +500,7 @@ The error flag is set for an address that names no register, an address whose tw
 Registers
 ---------
 
-Registers are 32 bits at byte addresses. Counters saturate at their maximum, and a write of any value clears a counter.
+Registers are 32 bits at byte addresses. Counters saturate at their maximum, and a write of any value clears a counter. A write to ``ID`` or ``STATUS`` is ignored and answered without the error flag. Bits that the table does not list read as zero and are ignored on write, and a refusal is judged on the listed bits only.
 
 .. list-table::
    :header-rows: 1
@@ -547,7 +560,7 @@ Registers are 32 bits at byte addresses. Counters saturate at their maximum, and
      - ``STATUS``
      - RO
      - 0
-     - [0] directory sweep done, [2:1] reset epoch
+     - [0] directory sweep done, [16:1] reset epoch
    * - 0x28
      - ``BAD_REQUESTS``
      - RO, clear

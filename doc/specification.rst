@@ -62,7 +62,9 @@ Each bank alternates read and write slots. Bank 0 reads at the clock edges that 
 
 ECC is checked on ``rd_q`` in the loop cycle, beside the loop, for every macro word that the bypass does not replace. A word taken from the pending register is exempt, because its write carries fresh check bits. A correctable error squashes the loop's update, the corrected macro word is written instead, and the request goes back to its bank queue. A correction rewrites only words that came from the macro, so it can never overwrite a newer pending update. An uncorrectable error is counted and logged in a sticky status bit, the way is rewritten as invalid, and the request replays. The ``ECC_INJECT`` register flips one or two bits of the next directory update, so the testbench reaches every ECC path from the ports.
 
-Hits are searched in all eight ways. A victim comes only from the requester's share of the way mask, prefers an invalid way, and otherwise takes a not-recently-used way. Ways held by a tracker entry that has finished its lookup (the busy-way mask) are never victims. An invalid way is free even while an entry holds it, because only an evict that removed the last sharer leaves a held way invalid. The bank reports the loop's outcome (way, miss and replay) from registers in the decide stage, and the tracker records it in the entry at the end of that cycle. The same bank's next read falls in that decide cycle, so its busy-way mask and same-set test take the outcome straight from the decide stage. An entry that has not finished its lookup has no way yet and may hold any line of its set. So while any valid entry of the same set is still before its loop, including the request at the head of the ingress buffer, the loop may take only an invalid way. An entry whose error-free lookup has missed carries a missed mark and is left out of that test, because its line cannot be in the set until its own lookup installs it. A valid victim with sharers is back-invalidated under an eviction entry, which is allocated at the end of the loop cycle, so a request for the victim line that is matched in the next cycle already waits behind it. Only the entry's line and valid flag are written in the loop cycle. Its snoop targets and generation bit are captured in one register and copied into the entry a cycle later, and the snoop sequencer and the response check read them from that register in the meantime. When the victim must be valid and no way of the share qualifies, or no eviction entry is free, the lookup replays before the pending register is written.
+Hits are searched in all eight ways. A victim comes only from the requester's share of the way mask, prefers an invalid way, and otherwise takes a not-recently-used way. Ways held by a tracker entry that has finished its lookup (the busy-way mask) are never victims. An invalid way is free even while an entry holds it, because only an evict that removed the last sharer leaves a held way invalid. The bank reports the loop's outcome (way, miss and replay) from registers in the decide stage, and the tracker records it in the entry at the end of that cycle. The same bank's next read falls in that decide cycle, so its busy-way mask and same-set test take the outcome straight from the decide stage. A valid victim with sharers is back-invalidated under an eviction entry, which is allocated at the end of the loop cycle, so a request for the victim line that is matched in the next cycle already waits behind it. Only the entry's line and valid flag are written in the loop cycle. Its snoop targets and generation bit are captured in one register and copied into the entry a cycle later, and the snoop sequencer and the response check read them from that register in the meantime.
+
+An entry that has not finished its lookup has no way yet and may hold any line of its set. A lookup that needs a valid victim (no hit, no invalid way in its share, and not an evict) therefore replays while any valid entry of its bank and set is still before its loop (the same-set test). It also replays when every way of its share is in the busy-way mask or when no eviction entry is free. In each case it replays without writing the pending register. An entry whose error-free lookup has missed carries a missed mark and is not counted as before its loop, even while it replays, because its line cannot be in the set until its own lookup installs it. The request at the head of the ingress buffer counts as an entry of the set before its loop only in the cycle in which it takes a new entry. A head that waits (for a free entry, for deferred slots or for any other reason) holds no line and is not counted, and in the loop's own cycle a head of the looping set is held anyway. The tracker bounds these replays by holding the set's new requests (section Tracker, deferred queue and decision).
 
 After the core reset a sweep writes every directory word as invalid with correct check bits, in 256 cycles with both slots used. Request credits are returned only after the sweep.
 
@@ -71,7 +73,9 @@ Tracker, deferred queue and decision
 
 Each request entry holds the line, the request type, requester, transaction number, CPU or GPU, set and way, its phase, the generation bit, the missed mark, a 24-bit pending snoop-target vector, the memory-read-due, memory-write-due and completion-due flags, a 5-bit acknowledgment count, a memory-pending flag and its deferred list. An eviction entry holds the victim line, its snoop-target vector, acknowledgment count, memory-write-due flag and deferred list. A new request is matched against every valid entry of both kinds in one cycle. On a match it is appended to that entry's deferred list, otherwise it takes a free request entry.
 
-A request is taken from the ingress buffer only while the free request entries outnumber the eviction entries that hold a deferred list by at least two. Every eviction entry with a list therefore has a request entry to hand it to, eviction entries drain on snoop responses alone, and replays always end. The margin of two covers the request that is in the match stage while the next one is taken.
+A request is taken from the ingress buffer only while the free request entries outnumber the eviction entries that hold a deferred list by at least two. Every eviction entry with a list therefore has a request entry to hand it to, and eviction entries drain on snoop responses alone, so a lookup that waits for a free eviction entry always gets one. The margin of two covers the request that is in the match stage while the next one is taken.
+
+Each bank records its first miss that replays, with its set and entry number, in the decide stage. While a miss is recorded, a request at the ingress head is held whenever it is of that bank and set, until the recorded miss finishes its lookup. A second replaying miss of the bank is recorded once the first has finished. The set's other entries then finish their lookups, the set's deferred lists stop growing, and the miss finds its victim. Every lookup that needs a valid victim therefore finishes in bounded time under any legal traffic, and the hold costs only a few cycles of head-of-line waiting.
 
 Every action that a lookup or a response decides is recorded in its entry, and the egress serves entries with a pending action round robin, one flit per channel per cycle. Output back-pressure can therefore never lose an action or stall the bank pipeline. Counts saturate. An entry's completion is its last flit: it leaves after every memory write of that entry and once every acknowledgment and the fill acknowledgment are in. A response whose entry is not waiting for it, or whose generation or reset epoch differs, is dropped, counted and its credit returned.
 
@@ -88,7 +92,7 @@ The following rules settle what the plan leaves open. Those that show at the por
 * ECC corrects one macro word per loop. A loop that finds errors in two words corrects the lower one and replays, and the replay finds the other.
 * An evict that misses holds no way. Every other entry that has finished its lookup holds its way until it retires.
 * Each bank's next lookup is picked a cycle ahead into a register, with a registered bypass for the request that the match stage allocated in the previous cycle, so a new request still reads in cycle 3. A replay or a list take-over may wait one more read slot.
-* A request waits at the ingress head in the loop cycle of its own bank and set, while an eviction entry hands over its list or a replayed request is loading, and, when it matches an entry, while a list pop is pending or fewer than two deferred slots are free.
+* A request waits at the ingress head in the loop cycle of its own bank and set, while a recorded miss of its bank and set replays, while an eviction entry hands over its list or a replayed request is loading, and, when it matches an entry, while a list pop is pending or fewer than two deferred slots are free.
 * A deferred list of n requests uses n+1 slots of the deferred queue.
 * One memory write may be pending per entry.
 
@@ -166,9 +170,9 @@ A lookup reaches its first output port in 7 cycles, or 8 when it waits one cycle
 Clocks, resets and test
 -----------------------
 
-``clk`` (1.176 ns) enters at the southwest corner and clocks everything but the ring node. ``ring_clk`` (10 ns) is asynchronous to ``clk`` and enters on the east edge. In scan shift both run at 10 ns. The register ring crosses between them by a four-phase request and acknowledge handshake whose address and data are held stable in the sending domain (a qualified crossing), and the request and acknowledge levels pass through two-stage synchronizers. The core reset reaches the ring domain through a reset synchronizer of that domain, so the ring node knows when the core is in reset.
+``clk`` (1.176 ns) enters at the southwest corner and clocks everything but the ring node. ``ring_clk`` (10 ns) is asynchronous to ``clk`` and enters on the east edge. In scan shift both run at 10 ns. The register ring crosses between them by a four-phase request and acknowledge handshake whose address and data are held stable in the sending domain (a qualified crossing), and the request and acknowledge levels pass through two-stage synchronizers. The core reset reaches the ring node through a reset synchronizer in ``ring_clk``, which asserts asynchronously and releases after two ``ring_clk`` edges, and then through one more flip-flop in ``ring_clk``. Every flip-flop of the node therefore sees one assertion at the same edge. An access that the core reset interrupts ends with the error flag, and the next access is performed.
 
-Each reset is asserted asynchronously and released through a two-stage synchronizer in its own domain. Every other flip-flop has a synchronous reset or none, because ASAP7 has no scan flip-flop with an asynchronous reset. In ``test_mode`` the synchronizers are bypassed, so the reset pins control reset during capture. What a reset of one domain alone does is given in the interface document (Coucal-HA interface, Resets). Each release of the core reset advances a 2-bit reset epoch that every snoop and memory read carries and every response echoes. The generation bit alone cannot tell a late response from before a reset, because the reset clears the generations and the next allocation gives the same value.
+Each reset is asserted asynchronously and released through a two-stage synchronizer in its own domain. Every other flip-flop has a synchronous reset or none, because ASAP7 has no scan flip-flop with an asynchronous reset. In ``test_mode`` the synchronizers are bypassed, so the reset pins control reset during capture. What a reset of one domain alone does is given in the interface document (Coucal-HA interface, Resets). Each release of the core reset advances a 16-bit reset epoch that every snoop and memory read carries and every response echoes. The generation bit alone cannot tell a late response from before a reset, because the reset clears the generations and the next allocation gives the same value.
 
 Full scan has eight chains in the ``clk`` domain and one in the ``ring_clk`` domain, with no chain crossing domains and none ending on a synchronizer's first stage. Scan flip-flops are swapped in and stitched by the project's own OpenROAD scripts: after global placement each domain is cut into strips by location, one chain to a strip. Once the clock tree is built, each chain keeps its flops but takes them in groups by leaf clock net, from the latest clock arrival to the earliest, so that a shift path between two branches is never launched before it is captured; this cut the hops between leaf nets from about 6,000 to 1,400 and the hold buffers after the tree from 5,157 (run 009) to 1,922 (run 010), and to 1,502 with the clock gates at their registers (run 011). Clock gates are ASAP7 ICG cells behind ``coucal_clock_gate``, with ``scan_en`` on the test enable. They gate the read registers, the tracker entries, the deferred-list pointers and the output flit registers.
 
