@@ -58,14 +58,14 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +slice=11",
-      "+test=conflict +slice=0",
+      "+test=conflict,full_set +slice=0",
       "+test=victims +slice=23",
       "+test=ecc +slice=7",
       "+test=credits +slice=13",
       "+test=selector +slice=2",
-      "+test=latency +slice=19",
+      "+test=latency,starve +slice=19",
       "+test=ring +slice=5",
-      "+test=core_reset +slice=9",
+      "+test=core_reset,epoch_wrap +slice=9",
       "+test=ring_reset +slice=16",
       "+test=ordering +slice=3",
       "+test=random +seed=7 +slice=21"

@@ -64,14 +64,14 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +slice=11",
-      "+test=conflict +slice=0",
+      "+test=conflict,full_set +slice=0",
       "+test=victims +slice=23",
       "+test=ecc,b0_pass_ecc +slice=7",
       "+test=credits +slice=13",
       "+test=selector,b0_attach,b0_attach_window,b0_many_readers +slice=2",
-      "+test=latency,b0_order +slice=19",
+      "+test=latency,b0_order,starve +slice=19",
       "+test=ring +slice=5",
-      "+test=core_reset,b0_core_reset,b0_after_reset +slice=9",
+      "+test=core_reset,b0_core_reset,b0_after_reset,epoch_wrap +slice=9",
       "+test=ring_reset,b0_ring_reset +slice=16",
       "+test=ordering,b0_unique_while_attached,b0_evict_while_attached,b0_own_evict +slice=3",
       "+test=random +seed=7 +slice=21"

@@ -1,7 +1,7 @@
 Coucal-HA testbench
 ===================
 
-The top-level testbench ``coucal_ha_tb`` checks one Coucal-HA slice of either revision through its ports only. It was written from the Coucal-HA interface document, the Directory, Tracker and Sustained workload sections of the Coucal-HA specification, the findings of the design review (R1 to R8 and S1 to S6) and the counterexamples of the Coucal-HA protocol models, without reference to the RTL behind the port list. The design stands once as ``dut`` with its default parameters. Built with the define ``COUCAL_READ_COMBINE``, the bench and its model expect B0 and its read combining, and the ``ID`` register must give the matching revision.
+The top-level testbench ``coucal_ha_tb`` checks one Coucal-HA slice of either revision through its ports. It was written from the Coucal-HA interface document, the Directory, Tracker and Sustained workload sections of the Coucal-HA specification, the findings of the design review (R1 to R8 and S1 to S6) and the counterexamples of the Coucal-HA protocol models, without reference to the RTL behind the port list. One run, ``ring_split``, also watches three signals of the ring node, as described under `Ring node probes`_. The design stands once as ``dut`` with its default parameters. Built with the define ``COUCAL_READ_COMBINE``, the bench and its model expect B0 and its read combining, and the ``ID`` register must give the matching revision.
 
 The bench plays every agent around the slice:
 
@@ -31,7 +31,7 @@ Every run applies these checks to every flit, and prints ``BENCH FAIL`` with the
    * - snoop out
      - opcode, target and forward fields against the table, eviction flag, entry and generation consistent within the transaction and not used by another entry in flight, current reset epoch, completion count equal to the completions that left for the target before the snoop, line, zero reserved bits
    * - memory out
-     - one read for each request that the table gives one, with the requester and its transaction number, entry, generation and epoch; each write matches a dirty acknowledgment or dirty evict, carries the latest data version and has zero entry and transaction fields
+     - one read for each request that the table gives one, with the requester and its transaction number, entry, generation and epoch; each write matches a dirty acknowledgment or dirty evict, carries the latest data version and has zero entry, generation, epoch and transaction fields
    * - completion out
      - opcode, destination and transaction of the oldest request of its line, only after every snoop, memory flit and acknowledgment of the entry, data of the grant equal to the latest written version, waiting-reader field as given under `Read combining (B0)`_
    * - routed request out
@@ -50,7 +50,7 @@ A watchdog fails the run when nothing leaves the slice for 30,000 cycles with wo
 Runs
 ----
 
-The runs are listed in ``tb/runs.txt``, one plusargs line each. Each run uses another ``slice_id``.
+The runs are listed in ``tb/runs.txt``, one plusargs line each. Each run uses another ``slice_id``. A design description holds at most twelve runs, so its bench runs ``full_set`` after ``conflict``, ``starve`` after ``latency`` and ``epoch_wrap`` after ``core_reset``, on the slices of those runs, and leaves out ``ring_split``. ``full_set`` and ``starve`` therefore clear every counter and ``ERR_STATUS`` first. ``+test`` takes a comma-separated list, and every test of the list runs on the same slice after one power-up, ending with its own checks.
 
 .. list-table::
    :header-rows: 1
@@ -75,13 +75,30 @@ The runs are listed in ``tb/runs.txt``, one plusargs line each. Each run uses an
    * - ``ring``
      - Every register and its reset value, way-mask writes of 0x00 and 0xFF refused with the error flag while traffic continues (review R8), twelve bad addresses, frames for other slices and reply frames passed through, a frame dropped while the node sends a reply, dropped responses (one with a wrong generation while its entry waits), surplus credits and bad requests counted, ``ERR_STATUS`` cleared by writing ones. A read followed back to back by four frames for other slices must pass all four on and reply correctly, and surplus credits on all four channels must drive ``CREDIT_ERRORS`` to 65,520 and then hold it at 0xFFFF.
    * - ``core_reset``
-     - ``rst_n`` pulsed alone in mid-traffic with slow fills and answers (review R7). Checks quiet ports in reset, ring accesses answered with the error flag, an access on every port as soon as it allows, late responses dropped and counted, late fills whose entry and generation match a new allocation dropped by the epoch (review S6), and late output credits counted as credit errors. An idle core reset released in ``test_mode`` must return its credits exactly 2 cycles earlier than a normal release, and two core reset releases timed against a ring access check both outcomes: released before ring edge 5 the access replies with the error flag, before edge 4 it reads ``STATUS``.
+     - ``rst_n`` pulsed alone in mid-traffic with slow fills and answers (review R7). Checks quiet ports in reset, ring accesses answered with the error flag, an access on every port as soon as it allows, late responses dropped and counted, late fills whose entry and generation match a new allocation dropped by the epoch (review S6), and late output credits counted as credit errors. An idle core reset released in ``test_mode`` must return its credits exactly 2 cycles earlier than a normal release, and two core reset releases timed against a ring access check both outcomes: released before ring edge 4 after the header the access replies with the error flag, before edge 3 it reads ``STATUS``.
    * - ``ring_reset``
      - ``ring_rst_n`` pulsed three times during a read under traffic. The read gets no reply, the next access is sent in the first ring cycle after the reset synchronizer releases, and the core registers keep their values.
    * - ``ordering``
      - A snoop overtaking a delayed completion (review S2), an evict crossing a snoop-share or snoop-invalidate-forward with a clean or dirty copy (review S5), evicts crossing back-invalidates, and a back-invalidate overtaking the completion or the fill data of the victim's own read.
    * - ``random``
      - A seeded mix over hot sets with ten lines and 240 cool lines, with random delays, withheld credits and held fills.
+   * - ``full_set``
+     - The CPU share of a set is filled with four lines, and twelve CPU clusters then send as many read-shared misses of further lines of that set as the tracker has entries (36), three each, back to back as the request credits allow. In a second set with a full CPU share, 14 further lines are read by 21 clusters each, a CPU cluster first on every line, so that 294 requests arrive at once and the lists outgrow the deferred queue's 256 slots. Every request of each group must complete within 20,000 cycles, each miss with a victim.
+   * - ``starve``
+     - Four lines fill the CPU share of a set, each shared by three CPU clusters. A CPU cluster then reads a fifth line, and from the next cycle on a hit to one of the four lines follows every 3 or 4 cycles: a read-shared of a cluster that does not hold the line, or an evict of a holder while at least two other clusters keep it, so no way is ever left invalid. The miss must send its first flit within 200 cycles. Each of the 14 phases takes a fresh set and one combination of the hit period, the cycle of the first hit (1 to 3, or 1 to 4, cycles after the miss) and the miss's read slot in its bank. The hits stop at the miss's first flit or at the bound.
+   * - ``epoch_wrap``
+     - A read-shared miss has its fill acknowledgment held while the core is reset alone four times, each time through the sweep, so that the reset epoch advances by four (from 1 to 5 when the run starts at power-up). Misses to new lines follow until one takes the held miss's entry and generation again, and the held fill acknowledgment is sent while that miss waits for its own fill. It must be dropped and counted in ``DROPPED_RESPONSES`` and ``ERR_STATUS``, and the miss must not complete before its own fill acknowledgment.
+   * - ``ring_split``
+     - ``rst_n`` alone is asserted 20 ps before the ring edge that follows the node's entry into its access phase, once during a ``WAY_MASK`` write and once during a ``STATUS`` read. The interrupted access must reply with the error flag. After the reset a ``WAY_MASK`` write must be performed and read back, and requests must complete.
+
+The bound of ``starve`` lies far above the 7 or 8 cycles of an uncontended lookup and the read slots that the requests of the set taken before the miss still need, so it is only passed by a miss that the hits keep replaying. The longest wait is 22 cycles in both revisions.
+
+Ring node probes
+----------------
+
+``ring_split`` is the only run that reaches inside the design. A zero-delay simulation cannot let the ring node's flip-flops take one asynchronous assertion of the core reset at different ``ring_clk`` edges, so the run creates that outcome where it is physically possible. It reads the node's core-ready input (``dut.u_ring.core_ready``, the signal that the node's state logic reads) 50 ps and 1 ps before the edge. When the input has changed between those two samples, it is asynchronous to ``ring_clk`` there, and the request flip-flop (``dut.u_ring.request_q``) could resolve as if the core were still ready while the state register (``dut.u_ring.state``) sees the reset. The run then deposits 1 into the request flip-flop after that edge, which is the value that a ready core would give in the first cycle of the access phase. The simulator returns a released variable to its driven value at once, so the deposit is held by a force until the node next assigns the flip-flop. When the input changes only at ``ring_clk`` edges, every flip-flop of the node sees the assertion at the same edge and nothing is deposited.
+
+The sign-off bench may not reach inside the design, and the netlists do not keep these names, so the probes are built only with the define ``COUCAL_RING_PROBE``. ``ring_split`` fails at once in a build without it.
 
 The counterexamples of the protocol models are covered as follows: back-invalidate overtaking a completion and snoop between completion and data in ``ordering``, evict crossing a snoop in ``ordering``, two misses to one full set in ``conflict``, hand-over taking the match stage's entry in ``victims``, and ECC correction overwriting a newer update in ``ecc``.
 
@@ -125,7 +142,7 @@ The B0 runs are named ``b0_`` and fail on an A0 build:
    * - ``b0_after_reset``
      - A read-shared miss and a second read-shared in the first two request slots after a core reset, a late fill in the first response slot, and a reader attaching to the third request. Then a way mask write in the first ring cycle after a ring reset, with readers attached.
 
-A bench has at most twelve runs, so the B0 design description runs the ``b0_`` tests after A0 tests of the same slice. ``+test`` takes a comma-separated list, and every test of the list runs on the same slice after one power-up, ending with its own checks.
+Because a design description holds at most twelve runs, the B0 design description runs the ``b0_`` tests after A0 tests of the same slice.
 
 Round-robin rounds
 ------------------
@@ -189,57 +206,75 @@ Results
    * - ``workload``
      - pass, 0.898 lookups per cycle
      - 35,946
-     - 1.8 s
+     - 8.1 s
    * - ``conflict``
      - pass
-     - 15,954
-     - 0.5 s
+     - 16,660
+     - 2.5 s
    * - ``victims``
      - pass
-     - 54,296
-     - 1.1 s
+     - 29,840
+     - 4.6 s
    * - ``ecc``
      - pass
      - 35,725
-     - 1.4 s
+     - 4.5 s
    * - ``credits``
      - pass
-     - 14,560
-     - 0.5 s
+     - 14,568
+     - 2.6 s
    * - ``selector``
      - pass
      - 2,528
-     - 0.1 s
+     - 0.5 s
    * - ``latency``
      - pass, 7 or 8 cycles in every case
      - 4,026
-     - 0.2 s
+     - 0.8 s
    * - ``ring``
      - pass
      - 30,011
-     - 1.1 s
+     - 5.1 s
    * - ``core_reset``
      - pass
-     - 10,283
-     - 0.5 s
+     - 10,266
+     - 1.6 s
    * - ``ring_reset``
      - pass
-     - 5,232
-     - 0.3 s
+     - 5,266
+     - 1.1 s
    * - ``ordering``
      - pass
      - 12,145
-     - 0.5 s
+     - 1.8 s
    * - ``random``
      - pass
      - 8,505
-     - 0.4 s
+     - 1.5 s
+   * - ``full_set``
+     - pass
+     - 5,954
+     - 1.2 s
+   * - ``starve``
+     - pass, first flit after 22 cycles at most
+     - 12,136
+     - 2.0 s
+   * - ``epoch_wrap``
+     - pass
+     - 3,454
+     - 0.6 s
+   * - ``ring_split``
+     - pass, nothing deposited
+     - 4,322
+     - 0.7 s
+
+The times were taken with a build at ``OPT_FAST=-O1`` on a machine that was running layout jobs as well.
 
 The workload figure depends on the tracker depth. It was 0.930 with 48 entries and is 0.898 with 36 (seed 1). An early build with 32 entries gave 0.847 and failed the run, and the current RTL gives 0.850 to 0.863 with 32 entries over three seeds. The specification's section on size and tracker depth lists every depth from 32 to 36. When an evict has emptied the only free way of the share while its entry is still in the tracker, the slice must use that invalid way, and the last case of ``victims`` checks it.
 
-The B0 design description runs the twelve lines below. Its figures were taken on an unfinished B0 RTL, built without C++ optimization, so the times are not comparable with the table above.
+The B0 design description runs the twelve lines below.
 
-.. list-table:: Runs on a B0 RTL with a tracker depth of 36
+.. list-table:: Runs on the B0 RTL with a tracker depth of 36
    :header-rows: 1
 
    * - Run
@@ -250,14 +285,14 @@ The B0 design description runs the twelve lines below. Its figures were taken on
      - pass, 0.892 lookups per cycle
      - 144 of 38,016 (20 in the window)
      - 43,948
-   * - ``conflict``
+   * - ``conflict,full_set``
      - pass
-     - 5 of 710
-     - 15,954
+     - 0, then 8 of 338
+     - 21,686
    * - ``victims``
      - pass
-     - 116 of 4,410
-     - 29,909
+     - 113 of 4,410
+     - 29,840
    * - ``ecc,b0_pass_ecc``
      - pass
      - 8
@@ -270,18 +305,18 @@ The B0 design description runs the twelve lines below. Its figures were taken on
      - pass
      - 3, 5 and 24
      - 8,446
-   * - ``latency,b0_order``
+   * - ``latency,b0_order,starve``
      - pass
-     - 8
-     - 5,589
+     - 8, then 4 of 242
+     - 16,898
    * - ``ring``
      - pass
      - 276 of 5,909
      - 30,002
-   * - ``core_reset,b0_core_reset,b0_after_reset``
+   * - ``core_reset,b0_core_reset,b0_after_reset,epoch_wrap``
      - pass
-     - 98, then 213 and 7
-     - 16,252
+     - 94, then 211, 7 and 0
+     - 18,888
    * - ``ring_reset,b0_ring_reset``
      - pass
      - 54, then 222
@@ -295,7 +330,7 @@ The B0 design description runs the twelve lines below. Its figures were taken on
      - 59 of 4,248
      - 10,189
 
-Every A0 run applies to B0, because the model predicts both revisions. Read-shareds attach wherever the traffic sends one to a line whose read-shared waits for its fill, which changes the outcome in ``workload``, ``conflict``, ``victims``, ``credits``, ``ring``, ``core_reset``, ``ring_reset`` and ``random``. ``ring`` also reads revision 1 in ``ID``. The workload figure drops from 0.898 to 0.892, and the ``LOOKUPS`` rate in its window (0.888) now falls short of the completion rate by the attached readers.
+Every A0 run applies to B0, because the model predicts both revisions. Read-shareds attach wherever the traffic sends one to a line whose read-shared waits for its fill, which changes the outcome in ``workload``, ``victims``, ``credits``, ``ring``, ``core_reset``, ``ring_reset`` and ``random``. ``ring`` also reads revision 1 in ``ID``. The workload figure drops from 0.898 to 0.892, and the ``LOOKUPS`` rate in its window (0.888) now falls short of the completion rate by the attached readers.
 
 An update pass that leaves out the lowest attached reader, built by hand into that RTL, fails ``b0_attach``, ``b0_many_readers`` and ``b0_order`` at the read-unique that proves the sharers. Built with the define on the A0 RTL, every ``b0_`` run and ``workload`` fail at the first reader that should have attached, for example in ``b0_attach``:
 
@@ -322,7 +357,7 @@ You build the bench once with Verilator from the project root. The kit's ``faker
      $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
      tb/coucal_ha_tb.sv
 
-Then run one line of ``tb/runs.txt``:
+For ``ring_split`` you add ``+define+COUCAL_RING_PROBE`` to the Verilator command. Then run one line of ``tb/runs.txt``:
 
 .. code-block:: sh
 
@@ -348,7 +383,7 @@ Then run one line of ``tb/runs.txt``:
    * - ``+latency_bound=N``
      - the latency run's bound in cycles, 8 by default
 
-All twelve runs take about 8.4 s of simulation together on this machine, and the build about 3 minutes. A run passes when its last line is ``BENCH PASS``.
+The sixteen runs of ``tb/runs.txt`` take about 39 s of simulation together in the conditions given under `Results`_, and the build 3 to 6 minutes. A run passes when its last line is ``BENCH PASS``.
 
 The checks were seen to fail: with a wrapper that corrupts one port at a time (snoop completion count, a lost completion, a forward cluster, a write's data cluster, response epochs, ``cl_req_ready`` forced high, a surplus request credit, the ring error flag, the routed destination, a read's entry number, doubled snoop credits), each of the twelve faults made its run fail, and the run without a fault passed. The snoop round fails with the snoop round-robin mask's bit 15 stuck at 1 (a sign-off mutant, caught in the ``credits`` run). The completion round fails with a completion mask that passes over entries 16 to 23 after a grant below them, built by hand, but the sign-off mutant that inverts one group term of the same priority finder still survives, because it changes the order only in a pointer state that the round does not reach.
 
@@ -372,7 +407,6 @@ Where the specification leaves a point open, the bench assumes the following:
 Not checked
 -----------
 
-* The generation and epoch fields of posted memory writes, which are defined for reads only.
 * Whether the generation bit toggles at every allocation, beyond the dropping of a response with a wrong generation.
 * Requests on ``ms_req_in`` for lines homed at another slice.
 * The exact victim way and the not-recently-used order, and whether a victim was taken while a removal of the same set raced it: when an evict empties a way in the same set as a concurrent miss, either outcome is accepted.

@@ -10,6 +10,7 @@ package coucal_ref_pkg;
   localparam int SWEEP_CYCLES = 256;
   localparam int MAX_LINES = 8192;
   localparam int MAX_REQUESTS = 65536;
+  localparam int EPOCHS = 65536;
 
   // Request opcodes
   localparam int OP_READ_SHARED = 0;
@@ -105,6 +106,7 @@ package coucal_ref_pkg;
     flit[13:8] = entry[5:0];
     flit[14] = generation;
     flit[16:15] = epoch[1:0];
+    flit[30:17] = epoch[15:2];
     return flit;
   endfunction
 
@@ -317,7 +319,7 @@ package coucal_ref_pkg;
     function void core_reset();
       way_mask = 8'hF0;
       clear_state();
-      epoch = (epoch + 1) % 4;
+      epoch = (epoch + 1) % EPOCHS;
     endfunction
 
     function void error(string message);
@@ -653,11 +655,11 @@ package coucal_ref_pkg;
       eviction = flit[20];
       entry = int'(flit[26:21]);
       generation = flit[27];
-      flit_epoch = int'(flit[29:28]);
+      flit_epoch = int'({flit[89:76], flit[29:28]});
       count = int'(flit[37:30]);
       line = longint'(flit[75:38]);
       what = $sformatf("%s to cluster %0d for line 0x%010h", snoop_name(op), target, line);
-      if (flit[95:76] != '0)
+      if (flit[95:90] != '0)
         error($sformatf("%s has reserved bits set", what));
       if (target >= CLUSTERS) begin
         error($sformatf("%s targets no cluster", what));
@@ -837,14 +839,14 @@ package coucal_ref_pkg;
       op = int'(flit[1:0]);
       entry = int'(flit[7:2]);
       generation = flit[8];
-      flit_epoch = int'(flit[10:9]);
+      flit_epoch = int'({flit[75:62], flit[10:9]});
       line = longint'(flit[48:11]);
       cluster = int'(flit[53:49]);
       txn = int'(flit[61:54]);
       what = $sformatf("memory write of line 0x%010h for cluster %0d", line, cluster);
       if (op == MEM_READ)
         what = $sformatf("memory read of line 0x%010h for cluster %0d", line, cluster);
-      if (flit[95:62] != '0)
+      if (flit[95:76] != '0)
         error($sformatf("%s has reserved bits set", what));
       li = known(line);
       if (li < 0) begin
@@ -878,8 +880,8 @@ package coucal_ref_pkg;
         request_id = id;
       end else if (op == MEM_WRITE) begin
         int found;
-        if (entry != 0 || txn != 0)
-          error($sformatf("%s has a nonzero entry or transaction field", what));
+        if (entry != 0 || generation || flit_epoch != 0 || txn != 0)
+          error($sformatf("%s has a nonzero entry, generation, epoch or transaction field", what));
         found = -1;
         foreach (writes[k]) begin
           if (found < 0 && writes[k].line == li && writes[k].cluster == cluster)

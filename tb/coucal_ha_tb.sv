@@ -91,11 +91,13 @@ module coucal_ha_tb;
   end
 
   // Ring clock at 100 MHz with its own phase
+  localparam real RING_PERIOD_NS = 10.0;
+
   initial begin
     #3.3;
     forever begin
       ring_clk = ~ring_clk;
-      #5.0;
+      #(RING_PERIOD_NS / 2.0);
     end
   end
 
@@ -657,7 +659,7 @@ module coucal_ha_tb;
     end
     queue_response(cycle + snoop_delay,
                    response_flit(dirty ? RSP_DIRTY : RSP_CLEAN, c, flit[20], int'(flit[26:21]), flit[27],
-                                 int'(flit[29:28])),
+                                 int'({flit[89:76], flit[29:28]})),
                    KIND_ACK, line, c, flit[20], dirty, version, -1);
   endfunction
 
@@ -815,7 +817,8 @@ module coucal_ha_tb;
     if (flit[1:0] == 2'(MEM_READ) && id >= 0) begin
       if (!model.requests[id].duplicate)
         deliver_data(model.requests[id].cluster, li, memory_data[li], "memory read", cycle + fill_delay + data_lag);
-      queue_response(cycle + fill_delay, response_flit(RSP_FILL, 0, 0, int'(flit[7:2]), flit[8], int'(flit[10:9])),
+      queue_response(cycle + fill_delay, response_flit(RSP_FILL, 0, 0, int'(flit[7:2]), flit[8],
+                                                       int'({flit[75:62], flit[10:9]})),
                      KIND_FILL, model.line_address[li], 0, 0, 0, 0, id);
     end else if (flit[1:0] == 2'(MEM_WRITE) && version >= 0) begin
       if (version != golden[li])
@@ -1512,6 +1515,10 @@ module coucal_ha_tb;
   task automatic core_reset_assert();
     @(cycle_done);
     #(period_ns / 4.0);
+    core_assert_now();
+  endtask
+
+  function automatic void core_assert_now();
     rst_n = 1'b0;
     core_reset_active = 1'b1;
     core_reset_cycle = cycle;
@@ -1519,7 +1526,7 @@ module coucal_ha_tb;
     rsp_credits = 0;
     req_in_ids.delete();
     rsp_in_ids.delete();
-  endtask
+  endfunction
 
   // Release the core reset in the middle of a cycle
   task automatic core_reset_release();
@@ -1594,7 +1601,7 @@ module coucal_ha_tb;
     ring_access(0, REG_STATUS, 0, value, err);
     if (err)
       fail("STATUS read during the sweep returned the error flag");
-    else if (value[0] || value[2:1] != 2'(expected_epoch))
+    else if (value[0] || value[16:1] != 16'(expected_epoch) || value[31:17] != '0)
       fail($sformatf("STATUS during the sweep reads 0x%08h, expected sweep not done and epoch %0d", value,
                      expected_epoch));
     check_reset_credits();
@@ -3153,7 +3160,7 @@ module coucal_ha_tb;
     clear_clusters();
     for (int li = 0; li < MAX_LINES; li++)
       golden[li] = memory_data[li];
-    expected_epoch = (expected_epoch + 1) % 4;
+    expected_epoch = (expected_epoch + 1) % EPOCHS;
     $display("[bench] core reset: %0d late responses and %0d late credits held", stale_pool.size(), late);
 
     // Ring answers with the error flag while the core is in reset
@@ -3257,7 +3264,7 @@ module coucal_ha_tb;
     clear_clusters();
     for (int li = 0; li < MAX_LINES; li++)
       golden[li] = memory_data[li];
-    expected_epoch = (expected_epoch + 1) % 4;
+    expected_epoch = (expected_epoch + 1) % EPOCHS;
     wait_cycles(40);
   endtask
 
@@ -3284,18 +3291,19 @@ module coucal_ha_tb;
 
     // Release the core as a ring access arrives, at two times one ring cycle apart
     // The header is sampled 15 ns after this ring cycle ends, and the node enters its access state five ring edges
-    // later. A release 3.5 core cycles before that edge leaves the node's synchronizer showing the core in reset, so
-    // the access must end with the error flag. A release one ring cycle earlier shows the core out of reset together
-    // with the acknowledge that the core raises after its reset, so the node must let that fall before it raises
-    // its request, and the access reads STATUS.
+    // later. The node sees the core's release three ring edges after it, through the reset synchronizer and one
+    // more flip-flop. A release 3.5 core cycles before the fourth edge still shows the core in reset when the access
+    // state begins, so the access must end with the error flag. A release one ring cycle earlier shows the core out
+    // of reset after the acknowledge that the core raises after its reset has come and gone, and the access reads
+    // STATUS.
     for (int early = 0; early < 2; early++) begin
-      $display("[bench] core reset: released before ring edge %0d of a ring access", early ? 4 : 5);
+      $display("[bench] core reset: released before ring edge %0d of a ring access", early ? 3 : 4);
       quiet_core_reset();
       @(ring_cycle_done);
       fork
         ring_access(0, REG_STATUS, 0, value, err);
         begin
-          #((early ? 55.0 : 65.0) - 3.5 * period_ns);
+          #((early ? 45.0 : 55.0) - 3.5 * period_ns);
           core_release_now();
         end
       join
@@ -4129,8 +4137,13 @@ module coucal_ha_tb;
   endtask
 
   // Core reset taken like the chip's, with the mesh stop and the clusters' coherent state
-  task automatic b0_reset_core(output response_t late[$]);
+  task automatic chip_core_reset(output response_t late[$]);
     core_reset_assert();
+    abandon_core(late);
+  endtask
+
+  // Drop what the mesh stop and the clusters hold for the core, keeping the responses in flight as late ones
+  task automatic abandon_core(output response_t late[$]);
     late.delete();
     foreach (responses[k]) begin
       responses[k].kind = KIND_STALE;
@@ -4153,7 +4166,7 @@ module coucal_ha_tb;
       golden[li] = memory_data[li];
       hold_line_fill(li, 0);
     end
-    expected_epoch = (expected_epoch + 1) % 4;
+    expected_epoch = (expected_epoch + 1) % EPOCHS;
   endtask
 
   // Attach again to lines whose entries had readers before a reset
@@ -4188,7 +4201,7 @@ module coucal_ha_tb;
     attach_held(0, 140, 0, lines);
     $display("[bench] b0_core_reset: asserting rst_n with %0d requests in flight, %0d readers attached so far",
              model.outstanding(), model.attached_count);
-    b0_reset_core(late);
+    chip_core_reset(late);
     stale_before = stale_sent;
     ring_access(0, REG_STATUS, 0, value, err);
     if (!err)
@@ -4279,7 +4292,7 @@ module coucal_ha_tb;
     // Core reset with readers attached, then a miss and a reader in the first two request slots
     $display("[bench] b0_after_reset: requests in the first cycles after a core reset");
     attach_held(0, 160, 0, lines);
-    b0_reset_core(late);
+    chip_core_reset(late);
     stale_before = stale_sent;
     wait_cycles(20);
     line_a = home(0, 170, 40);
@@ -4346,6 +4359,387 @@ module coucal_ha_tb;
     check_counters(0, 0, stale_sent - stale_before, 0, 0, stale_sent > stale_before ? 32'h4 : 0);
     finish_checks();
   endtask
+
+  // Wait for a group of requests, ending the run when they do not all complete
+  task automatic wait_group(int first, int count, string what, int limit);
+    int done;
+    for (int t = 0; t <= limit; t++) begin
+      done = 0;
+      for (int id = first; id < model.request_count; id++)
+        done += model.requests[id].done;
+      if (done == count) begin
+        $display("[bench] %s: all %0d completed within %0d cycles", what, count, t);
+        return;
+      end
+      wait_cycles(1);
+    end
+    fail($sformatf("%s: %0d of %0d requests are still in flight after %0d cycles", what, count - done, count,
+                   limit));
+    finish_run();
+  endtask
+
+  // Clear every counter and the error status, so that a test can follow another one of a list
+  task automatic clear_counters();
+    wait_idle();
+    expect_write(REG_ECC_CORRECTED, 0, 0, 0);
+    expect_write(REG_ECC_UNCORRECTABLE, 0, 0, 0);
+    expect_write(REG_DROPPED_RESPONSES, 0, 0, 0);
+    expect_write(REG_CREDIT_ERRORS, 0, 0, 0);
+    expect_write(REG_BAD_REQUESTS, 0, 0, 0);
+    expect_write(REG_LOOKUPS, 0, 0, 0);
+    expect_write(REG_ERR_STATUS, 32'h1F, 0, 0);
+    lookups_base = model.looked_up;
+  endtask
+
+  // Misses from many clusters into one full share
+  task automatic test_full_set();
+    int first;
+    int count;
+    clear_counters();
+
+    // Send as many misses as the tracker has entries, three from each of twelve clusters
+    $display("[bench] full_set: CPU share of bank 0 set 180 full, then %0d misses from twelve clusters",
+             tracker_depth);
+    for (int k = 0; k < 4; k++)
+      void'(request_line(k, OP_READ_SHARED, home(0, 180, k)));
+    wait_idle();
+    first = model.request_count;
+    for (int k = 0; k < tracker_depth; k++)
+      void'(request_line(k % 12, OP_READ_SHARED, home(0, 180, 4 + k)));
+    wait_group(first, tracker_depth, "full_set: misses into the full share of bank 0 set 180", 20000);
+    wait_idle();
+
+    // Request 14 further lines from 21 clusters each, a CPU cluster first on every line
+    count = 14 * 21;
+    $display("[bench] full_set: CPU share of bank 1 set 181 full, then 14 lines read by 21 clusters each");
+    for (int k = 0; k < 4; k++)
+      void'(request_line(4 + k, OP_READ_SHARED, home(1, 181, k)));
+    wait_idle();
+    first = model.request_count;
+    for (int rank = 0; rank < 21; rank++)
+      for (int k = 0; k < 14; k++)
+        void'(request_line((k + rank) % CLUSTERS, OP_READ_SHARED, home(1, 181, 4 + k)));
+    wait_group(first, count, "full_set: read-shareds of 14 lines of bank 1 set 181", 20000);
+    wait_idle();
+    check_counters(0, 0, 0, 0, 0, 0);
+    finish_checks();
+  endtask
+
+  // Queue one hit to the lines of a full share, leaving each line at least two sharers
+  function automatic bit queue_hit(int lines[$]);
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      int li;
+      int start;
+      int staying;
+      li = lines[random_below(lines.size())];
+      start = random_below(CLUSTERS);
+      staying = 0;
+      for (int c = 0; c < CLUSTERS; c++)
+        staying += cluster_state[c][li] != CL_INVALID && !cluster_evicting[c][li];
+
+      // Evict from a holder or read from a cluster that holds nothing
+      if (staying >= 3 && random_below(2) == 0) begin
+        for (int k = 0; k < CLUSTERS; k++) begin
+          int c;
+          c = (start + k) % CLUSTERS;
+          if (cluster_state[c][li] != CL_INVALID && !cluster_busy[c][li])
+            return request_line(c, OP_EVICT, li);
+        end
+      end
+      for (int k = 0; k < CLUSTERS; k++) begin
+        int c;
+        c = (start + k) % CLUSTERS;
+        if (cluster_state[c][li] == CL_INVALID && !cluster_busy[c][li])
+          return request_line(c, OP_READ_SHARED, li);
+      end
+    end
+    return 0;
+  endfunction
+
+  // One phase of hits against a miss that needs a valid victim
+  // The miss is sent in the given read slot of its bank, and the hits follow every period cycles from the offset
+  // on, until the miss sends its first flit or the bound has passed.
+  task automatic starve_phase(int phase, int period, int offset, int parity, int bound, output int waited);
+    int bank;
+    int set;
+    int lines[$];
+    int requester;
+    int id;
+    int hits;
+    string what;
+    bank = (phase / 2) % 2;
+    set = 182 + phase;
+    what = $sformatf("phase %0d (bank %0d, read slot %0d, a hit every %0d cycles from cycle %0d)", phase, bank,
+                     parity, period, offset + 1);
+
+    // Fill the CPU share with four lines of three sharers each
+    for (int k = 0; k < 4; k++) begin
+      lines.push_back(home(bank, set, k));
+      share_line(lines[k], 3 * k, 3);
+    end
+
+    // Send the miss, then the hits
+    requester = 12 + phase % 4;
+    if ((cycle + 1 + bank) % 2 != parity)
+      wait_cycles(1);
+    id = model.request_count;
+    void'(request_line(requester, OP_READ_SHARED, home(bank, set, 4)));
+    hits = 0;
+    for (int t = 0; t <= bound && !model.requests[id].started; t++) begin
+      if (t >= offset && (t - offset) % period == 0)
+        hits += queue_hit(lines);
+      wait_cycles(1);
+    end
+
+    // Judge the wait for the first flit
+    waited = model.requests[id].started ? int'(model.requests[id].start_cycle - model.requests[id].arrival) : -1;
+    if (waited < 0 || waited > bound)
+      fail($sformatf("starve: %s: the read-shared miss of cluster %0d to line 0x%010h sent no flit within %0d cycles while %0d hits to its set were sent",
+                     what, requester, model.line_address[home(bank, set, 4)], bound, hits));
+    else
+      $display("[bench] starve: %s: first flit of the miss after %0d cycles, %0d hits sent", what, waited, hits);
+    wait_idle();
+  endtask
+
+  // Miss that needs a valid victim while the other lines of its set are hit
+  task automatic test_starve();
+    int periods[2];
+    int bound;
+    int phase;
+    int longest;
+    int starved;
+    clear_counters();
+    periods = '{3, 4};
+    bound = 200;
+    phase = 0;
+    longest = 0;
+    starved = 0;
+    $display("[bench] starve: bound %0d cycles to the first flit of a miss into a full share that is being hit", bound);
+    for (int p = 0; p < 2; p++) begin
+      for (int offset = 0; offset < periods[p]; offset++) begin
+        for (int parity = 0; parity < 2; parity++) begin
+          int waited;
+          starve_phase(phase, periods[p], offset, parity, bound, waited);
+          if (waited < 0 || waited > bound)
+            starved++;
+          else if (waited > longest)
+            longest = waited;
+          phase++;
+        end
+      end
+    end
+    $display("[bench] starve: %0d of %0d phases served the miss within %0d cycles, the longest wait was %0d cycles",
+             phase - starved, phase, bound, longest);
+    check_counters(0, 0, 0, 0, 0, 0);
+    finish_checks();
+  endtask
+
+  // Late fill from before four core resets
+  task automatic test_epoch_wrap();
+    response_t late[$];
+    response_t old_fill;
+    bit have_fill;
+    bit found;
+    int li;
+    int id;
+    int entry;
+    bit generation;
+    int old_epoch;
+    int stale_before;
+
+    // Hold the fill of one read-shared miss
+    li = home(0, 196, 0);
+    hold_line_fill(li, 1);
+    send_request(1, OP_READ_SHARED, li, id);
+    wait_line_read(li);
+    entry = model.requests[id].entry;
+    generation = model.requests[id].generation;
+    old_epoch = expected_epoch;
+    $display("[bench] epoch_wrap: miss in entry %0d generation %0d at epoch %0d, its fill held", entry, generation,
+             old_epoch);
+
+    // Reset the core alone four times, each time through the sweep
+    have_fill = 0;
+    for (int k = 0; k < 4; k++) begin
+      chip_core_reset(late);
+      foreach (late[j]) begin
+        if (late[j].flit[1:0] == 2'(RSP_FILL) && late[j].request_id == id) begin
+          old_fill = late[j];
+          have_fill = 1;
+        end
+      end
+      wait_cycles(3);
+      core_reset_release();
+      check_reset_credits();
+      $display("[bench] epoch_wrap: core reset %0d released, epoch %0d", k + 1, expected_epoch);
+    end
+    expect_read(REG_STATUS, 1 | (expected_epoch << 1));
+    if (!have_fill) begin
+      fail("epoch_wrap: the held fill acknowledgment was not in flight at the first core reset");
+      return;
+    end
+
+    // Send misses until one takes the held entry and generation again
+    found = 0;
+    for (int k = 0; k < 2 * tracker_depth && !found; k++) begin
+      li = home(k % 2, 197 + k / 2, 0);
+      hold_line_fill(li, 1);
+      send_request(2 + k % 12, OP_READ_SHARED, li, id);
+      wait_line_read(li);
+      if (model.requests[id].entry == entry && model.requests[id].generation == generation)
+        found = 1;
+      else begin
+        hold_line_fill(li, 0);
+        wait_idle();
+      end
+    end
+    if (!found) begin
+      fail($sformatf("epoch_wrap: no miss took entry %0d generation %0d again", entry, generation));
+      return;
+    end
+    $display("[bench] epoch_wrap: miss of line 0x%010h in entry %0d generation %0d at epoch %0d, sending the fill of epoch %0d",
+             model.line_address[li], entry, generation, expected_epoch, old_epoch);
+
+    // Send the late fill while the new miss still waits for its own
+    stale_before = stale_sent;
+    old_fill.ready = 0;
+    old_fill.kind = KIND_STALE;
+    responses.push_back(old_fill);
+    wait_cycles(100);
+    if (stale_sent == stale_before)
+      fail("epoch_wrap: the late fill acknowledgment was never sent");
+    if (model.requests[id].done)
+      fail($sformatf("epoch_wrap: the read-shared of line 0x%010h completed before its own fill acknowledgment, after the fill of epoch %0d",
+                     model.line_address[li], old_epoch));
+    else
+      $display("[bench] epoch_wrap: the late fill was dropped and the miss still waits");
+
+    // Release the miss's own fill
+    hold_line_fill(li, 0);
+    wait_idle();
+    check_counters(0, 0, stale_sent - stale_before, 0, 0, 32'h4);
+    finish_checks();
+  endtask
+
+`ifdef COUCAL_RING_PROBE
+  // Ring node probes
+  // This run reaches inside the ring node, because a zero-delay simulation cannot let the node's flip-flops
+  // resolve one core-reset assertion differently. The probe build alone holds it, since the sign-off bench may
+  // not reach inside the design and the netlists do not keep these names.
+  localparam logic [2:0] NODE_ACCESS = 3'd2;
+  localparam real SPLIT_LEAD_NS = 0.020;
+  localparam real SPLIT_WINDOW_NS = 0.050;
+
+  // Assert rst_n alone just before the edge that follows the node's entry into its access phase
+  // The request flip-flop would take 1 at that edge with the core still ready. Where the core-ready input fell
+  // between ring edges, that flip-flop may resolve so while the state register sees the reset, and the run
+  // deposits that outcome for one edge.
+  task automatic split_core_reset(output bit deposited);
+    realtime edge_time;
+    bit entered;
+    logic ready_early;
+    logic ready_late;
+    response_t late[$];
+    deposited = 0;
+
+    // Find the edge that enters the access phase
+    entered = 0;
+    for (int k = 0; k < 40 && !entered; k++) begin
+      @(posedge ring_clk);
+      edge_time = $realtime;
+      #0.001;
+      entered = dut.u_ring.state == NODE_ACCESS && dut.u_ring.request_q == 1'b0;
+    end
+    if (!entered) begin
+      fail("ring_split: the ring node never entered its access phase");
+      return;
+    end
+
+    // Assert the core reset just before the next edge, sampling the core-ready input around it
+    #(edge_time + RING_PERIOD_NS - SPLIT_WINDOW_NS - $realtime);
+    ready_early = dut.u_ring.core_ready;
+    if (ready_early !== 1'b1)
+      fail("ring_split: the node's core-ready input is low before the core reset");
+    #(SPLIT_WINDOW_NS - SPLIT_LEAD_NS);
+    core_assert_now();
+    abandon_core(late);
+
+    // Skip the quiet-port check at the next core edge, which may come a few picoseconds after the assertion
+    core_reset_cycle = cycle + 1;
+    #(SPLIT_LEAD_NS - 0.001);
+    ready_late = dut.u_ring.core_ready;
+    @(posedge ring_clk);
+
+    // Deposit the ready core's request value where the input changed between edges
+    // The simulator gives a released variable its driven value back at once, so the force stands in for the deposit
+    // until the node assigns the flip-flop again, at its next edge in the access phase or in a ring reset.
+    if (ready_early !== ready_late) begin
+      #0.001;
+      force dut.u_ring.request_q = 1'b1;
+      deposited = 1;
+      fork
+        begin
+          logic [2:0] state_before;
+          do begin
+            state_before = dut.u_ring.state;
+            @(posedge ring_clk);
+            #0.001;
+          end while (state_before != NODE_ACCESS && ring_rst_n && !finished);
+          release dut.u_ring.request_q;
+        end
+      join_none
+    end else begin
+      #0.001;
+    end
+    if (dut.u_ring.core_ready !== 1'b0)
+      fail("ring_split: the node's core-ready input is still high one ring edge after the core reset");
+  endtask
+
+  // Core reset just before a ring edge during an access, then the next access
+  task automatic test_ring_split();
+    int value;
+    bit err;
+    bit deposited;
+    for (int round = 0; round < 2; round++) begin
+      bit write;
+      string access;
+      write = round == 0;
+      access = "STATUS read";
+      if (write)
+        access = "WAY_MASK write";
+      $display("[bench] ring_split: rst_n asserted %0.0f ps before a ring edge in the access phase of a %s",
+               SPLIT_LEAD_NS * 1000.0, access);
+      wait_idle();
+      fork
+        ring_access(write, write ? REG_WAY_MASK : REG_STATUS, 32'h3C, value, err);
+        split_core_reset(deposited);
+      join
+      if (deposited)
+        $display("[bench] ring_split: core-ready input fell within %0.0f ps before the edge, request flip-flop deposited at 1",
+                 SPLIT_WINDOW_NS * 1000.0);
+      else
+        $display("[bench] ring_split: core-ready input changed only at ring edges, nothing deposited");
+      if (!err)
+        fail($sformatf("ring_split: the %s that the core reset interrupted replies 0x%08h without the error flag",
+                       access, value));
+      wait_cycles(20);
+      core_reset_release();
+      check_reset_credits();
+
+      // Write and read back the way mask, then use the core
+      $display("[bench] ring_split: way mask written and read back after the core reset");
+      expect_write(REG_WAY_MASK, 32'h0F, 0, 32'h0F);
+      model.set_way_mask(8'h0F);
+      expect_read(REG_WAY_MASK, 32'h0F);
+      share_line(home(round, 176, 0), 16, 3);
+      expect_write(REG_WAY_MASK, 32'hF0, 0, 32'hF0);
+      model.set_way_mask(8'hF0);
+      expect_read(REG_STATUS, 1 | (expected_epoch << 1));
+    end
+    check_counters(0, 0, 0, 0, 0, 0);
+    finish_checks();
+  endtask
+`endif
 
   // Run the test named by the plusargs
   initial begin
@@ -4436,6 +4830,14 @@ module coucal_ha_tb;
       "b0_after_reset": test_b0_after_reset();
       "b0_order": test_b0_order();
       "b0_pass_ecc": test_b0_pass_ecc();
+      "full_set": test_full_set();
+      "starve": test_starve();
+      "epoch_wrap": test_epoch_wrap();
+`ifdef COUCAL_RING_PROBE
+      "ring_split": test_ring_split();
+`else
+      "ring_split": fail("test ring_split needs the ring node probes (COUCAL_RING_PROBE)");
+`endif
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
