@@ -8,32 +8,35 @@ The picture is run 042's final A0 database, the one signed off, cells only: the 
 
 ## Status
 
-A0 is signed off: `make signoff REVISION=a0` gives SIGNOFF PASS for coucal_ha-a0 and passes every own check (floorplan with utilization at placement, clock insertion and skew on extraction, SLVT share, scan shift, four-state), run 042 at commit b49ab98, with the figures in `runs/signoff.csv`. Setup at the slow corner is +7.6 ps and hold at the fast corner +3.2 ps on the extracted parasitics. The route owes its closure to a density cap of 55% over the south strip during global placement (runs 040 and 041); timing owes it to a fresh global route before the global-route stage's last repair, two setup ECO rounds on the extraction, and a threshold-voltage ECO that gives the LVT cells on the last failing paths their SLVT twins without changing a wire (run 042). `signoff`'s drc ran the deck on 62 of the die's 308 windows, as the command draws them, so the other windows are not checked. B0 is not signed off: it has no routed database. Its placement caps the south strip at 80%, the middle channel at 25% and the placer's target density at 0.90, and its global-route stage ends without overflow at -9.2 ps of setup, but 16 bins of the strip are over the usage gate ahead of detailed routing (97.0% at the fullest, against 92%), so the flow stops there. A detailed route started past the gate as a probe still had 58,337 violations after three passes and was stopped (run 043). `signoff run --release` passes for A0 (run 043's record).
+A0 is not signed off at the current RTL. Four faults at the ports were mended in the RTL of both revisions (commit d1f1a34): a full set could hang the slice, a miss that needed a valid victim could starve while its set was hit, the reset epoch repeated after four core resets (it is now 16 bits), and the ring node took the core reset's asynchronous assertion into several flip-flops. A0 was built again from synthesis with the unchanged flow (run 044): it routes in detail with no violation and reads -95.6 ps of setup and -8.1 ps of hold on the extraction, against -34.1 ps in run 042. The first setup ECO round's new route read -795.2 ps, with a few nets of the snoop-target path detoured by several hundred micrometres, so the round dropped its result, and the build was stopped there. The threshold-voltage ECO closes only misses of about 25 ps, so no sign-off was run on this RTL. The sign-off of run 042 (`make signoff REVISION=a0`, SIGNOFF PASS and every own check, figures in `runs/signoff.csv`; `signoff run --release` in run 043's record) is of the RTL before the mend, at commit b49ab98. There, setup at the slow corner was +7.6 ps and hold at the fast corner +3.2 ps on the extracted parasitics, after a density cap of 55% over the south strip during global placement (runs 040 and 041), a fresh global route before the global-route stage's last repair, two setup ECO rounds on the extraction, and a threshold-voltage ECO (run 042). `signoff`'s drc ran the deck on 62 of the die's 308 windows, as the command draws them, so the other windows were not checked. B0 is not signed off: it has no routed database. Its placement caps the south strip at 80%, the middle channel at 25% and the placer's target density at 0.90, and its global-route stage ends without overflow at -9.2 ps of setup, but 16 bins of the strip are over the usage gate ahead of detailed routing (97.0% at the fullest, against 92%), so the flow stops there. A detailed route started past the gate as a probe still had 58,337 violations after three passes and was stopped (run 043). B0's figures are of the RTL before the mend.
 
-A0's routed figures below come from that sign-off run (run 042, commit b49ab98); B0's come from the runs named. The closure note in doc/ gives the margins of both revisions and what the read combining cost, and the integration note what the chip needs from a slice.
+A0's routed figures below come from run 044 on the current RTL where that run measured them, and otherwise from the sign-off of run 042 (commit b49ab98, before the mend), marked as such; B0's come from the runs named. The testbench figures are of the current RTL. The closure note in doc/ gives the margins of both revisions and what the read combining cost, and the integration note what the chip needs from a slice.
 
 | Target | Specification | A0 | B0 |
 |---|---|---|---|
 | Sustained lookups per cycle | at least 0.85 | 0.898 (testbench `workload`) | 0.892 (testbench `workload`) |
 | Lookup latency without contention | at most 8 cycles | 7 or 8 cycles (`latency`) | 7 or 8 cycles (`latency`) |
-| Setup at SS, 0.63 V, 100 C, 5% OCV | slack at least 0 | +7.6 ps routed and extracted (`signoff`, run 042); -112.7 ps in run 014 | -9.2 ps at the end of the global-route stage, +0.9 ps after the tree (run 043) |
-| Hold at FF | slack at least 0 | +3.2 ps routed and extracted (`signoff`, run 042) | +8.8 ps at the end of the global-route stage (run 043) |
-| Utilization at placement | 51% (A0), about 55% (B0) | 50.7% (run 042); 54.4% routed | 56.5% (run 043) |
+| Setup at SS, 0.63 V, 100 C, 5% OCV | slack at least 0 | -95.6 ps routed and extracted (run 044); +7.6 ps in run 042's sign-off before the mend | -9.2 ps at the end of the global-route stage, +0.9 ps after the tree (run 043) |
+| Hold at FF | slack at least 0 | -8.1 ps routed and extracted, before the hold ECO (run 044); +3.2 ps in run 042's sign-off | +8.8 ps at the end of the global-route stage (run 043) |
+| Utilization at placement | 51% (A0), about 55% (B0) | 52.4% (run 044); 50.7% in run 042 | 56.5% (run 043) |
 | Outline | about 3:2, frozen | die 216.0 by 133.9 um (1.61), 28,926 um2 | the same outline and pin order |
-| Placed cells | measured size | 52,712 at placement, 55,200 routed (run 042) | 60,152 at placement (run 043) |
-| SLVT share | at most 28% | 2.9% of 55,200 cells (run 042) | not built |
-| Clock insertion, skew | at most 350 ps, 80 ps | 316.6 ps, 58.5 ps on extracted parasitics (`make check-clock`, run 042) | not measured on a route |
-| Routing | M1 to M7, clean | no router violation, the router ending by itself after nine passes; `signoff` routing, drc (62 of 308 windows) and lvs pass (run 042) | global route without overflow; 16 strip bins over the 92% usage gate, not routed in detail (run 043) |
-| Static IR drop | within 2% per rail | `signoff` ir passes at 59.7 mW (run 042; the figures per rail are in its report) | not built |
+| Placed cells | measured size | 54,952 at placement (run 044); 52,712 at placement, 55,200 routed in run 042 | 60,152 at placement (run 043) |
+| SLVT share | at most 28% | not measured on run 044; 2.9% of 55,200 cells in run 042 | not built |
+| Clock insertion, skew | at most 350 ps, 80 ps | not measured on run 044; 316.6 ps, 58.5 ps on extracted parasitics in run 042 | not measured on a route |
+| Routing | M1 to M7, clean | no router violation after 14 passes (run 044), no deck run; run 042: `signoff` routing, drc (62 of 308 windows) and lvs pass | global route without overflow; 16 strip bins over the 92% usage gate, not routed in detail (run 043) |
+| Static IR drop | within 2% per rail | not run on run 044; `signoff` ir passed at 59.7 mW in run 042 | not built |
 | Coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | 100% of lines, 99.8% of branches |
 | Mutants caught | 85% of the general draw, 70% in control logic | 26 of 30, 20 of 20 | 26 of 30, 19 of 20 (one surviving mutant in the attach test) |
 
-The RTL was frozen at commit 1863695 with the outline. Three changes followed, each with a report as its reason: the tracker keeps its own copy of the read stage's bank and set (run 014's worst path), each register that the RTL held twice is held once (run 014's `rtl` check), and B0's read combining behind `COUCAL_READ_COMBINE`. A0's RTL, as the compiler sees it without the define, is unchanged by B0.
+The RTL was frozen at commit 1863695 with the outline. Four changes followed, each with a report as its reason: the tracker keeps its own copy of the read stage's bank and set (run 014's worst path), each register that the RTL held twice is held once (run 014's `rtl` check), B0's read combining behind `COUCAL_READ_COMBINE`, and the mends of commit d1f1a34 (bounded replays at a full set, the 16-bit reset epoch and the ring node's core-reset flip-flop), each with a testbench run that fails on the RTL before it (`full_set`, `starve`, `epoch_wrap`, `ring_split`). A0's RTL, as the compiler sees it without the define, is unchanged by B0.
 
-What is closed: the interface and specification, the protocol models (`make model`, A0 and B0), the RTL of both revisions, the self-checking testbench and reference model with all runs passing under `signoff` for both revisions, coverage and mutants in CI for both, the constraints of both modes, the flow to GDS with its ECO stages, deciding each stage by the content of its inputs, A0's sign-off (run 042) and A0's hand-off views (`make handoff`, run 042: each mode's SDC stands alone and gives the same worst slacks in a fresh session). `signoff/pending` is empty. What is open: B0's route and sign-off, its hand-off views, and release 1.0.
+What is closed: the interface and specification, the protocol models (`make model`, A0 and B0), the RTL of both revisions, the self-checking testbench and reference model with all runs passing under `signoff` for both revisions, coverage and mutants in CI for both, the constraints of both modes, the flow to GDS with its ECO stages, deciding each stage by the content of its inputs, and A0's sign-off and hand-off views of run 042 for the RTL before the mend. `signoff/pending` is empty, because no sign-off has been run on the current RTL. What is open: A0's setup closure and sign-off at the current RTL (run 044 stops at -95.6 ps with its first setup ECO round's route dropped), A0's hand-off views at the current RTL, B0's route and sign-off, its hand-off views, and release 1.0.
 
 ## Known weaknesses
 
+* A0 at the current RTL routes 61.5 ps worse than run 042 at the same point (-95.6 against -34.1 ps), with 2,240 more cells at placement, and its first setup ECO round's whole-block route laid nets of the snoop-target path several hundred micrometres long (-795.2 ps, run 044). The cause of those detours is not known.
+* The `ring_split` run needs the probe define `COUCAL_RING_PROBE`, because it reaches inside the ring node, which `signoff`'s bench may not do. So it runs from `tb/runs.txt` only, not under `signoff` or in CI.
+* A replaying miss holds the request buffer's head of its bank and set, so the requests behind that head wait too, for up to about 20 cycles in the `starve` run; the workload's figure did not change. The reset epoch still repeats after 65,536 core-reset releases.
 * B0's setup is +0.9 ps after the tree stage and -9.2 ps at the end of the global-route stage (run 043); it has not been timed on a detailed route, so whether the tracker match path, which B0 extends with the attach condition, limits it is not known.
 * Four mutants of the general draw survive. Three change nothing at the ports (an opcode only the ingress filter sees, a hit flag whose miss case reads all zeros, a clock gate whose half-cycle shift no pop can meet), and one changes the completion round robin only in a pointer state that the testbench does not reach. The testbench guide lists them.
 * A flit sent to the slice without a credit is dropped without a count, and the victim choice is a rotating pointer per bank rather than a per-set not-recently-used state.

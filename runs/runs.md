@@ -54,3 +54,4 @@ on the macros' typical-only views, so every figure is an estimate.
 | [041](041-strip-cap-routed.rst) | A0 with the south strip capped at 55% (taken), routed in detail to no violation, setup ECO, final and `signoff --only logic,layout,decks,timing`; B0 screens at 65% and 75% | -24.3 (routed and extracted, after the setup ECO) | -0.64 | +5.5 (extracted) | none (global route); gate 7 bins, 91.3% | 0 router violations; rtl, routing, drc, lvs pass | 8,673 (signoff) | 55,067 (final) | 50.7% (placement) |
 | [042](042-fresh-route-vt-eco.rst) | A0 from the global-route stage with a fresh route before its last repair (taken), two setup ECO rounds and the threshold-voltage ECO (taken), final, full `make signoff` with SIGNOFF PASS and every own check, hand-off views | +7.6 (`signoff`) | 0.00 | +3.2 (`signoff`) | none (global route); gate fullest bin 91.2% | 0 router violations; routing, drc (62 of 308 windows), lvs pass | 8,697 (`signoff`) | 55,200 (final) | 50.7% (placement) |
 | [043](043-b0-placement-screens.rst) | B0: nine placements with caps over the strip, the middle channel and the placer's target density (X9 taken), the global-route stage on X9, detailed routing started past the usage gate as a probe; A0 `signoff --release` | -9.2 (end of the global-route stage), +0.9 after the tree | -0.01 | +8.8 (end of the global-route stage) | none (X8, X9); 171 to 255 with the strip at 75%; gate fullest bin 97.0%, 16 bins over 92% | 58,337 router violations after three passes (probe, stopped) | 9,163 (cells and taps at placement) | 60,152 (placement) | 56.5% (placement) |
+| [044](044-a0-mended-rtl.rst) | A0 from synthesis with the mended home side and ring node, routed in detail, one setup ECO round (dropped), stopped in round 2 | -95.6 (routed and extracted); ECO round 1 routed -795.2 (dropped) | -8.65 | -8.1 (extracted) | none (global route); gate fullest bin 89.1% | 0 router violations after 14 passes | 8,500 (cells and taps at placement) | 54,952 (placement) | 52.4% (placement) |
