@@ -102,7 +102,7 @@ Second review
      - After a core reset a late fill acknowledgment matches a new allocation of the same entry and generation.
      - high
      - A 16-bit reset epoch, advanced at each core reset release and wrapping after 65,536 releases, is carried in every tag, and responses of another epoch are dropped.
-     - run ``core_reset``
+     - runs ``core_reset`` and ``epoch_wrap``
 
 Review of the timing changes
 ----------------------------
