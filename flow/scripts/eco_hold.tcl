@@ -41,7 +41,7 @@ eco_note "loaded, [eco_format [eco_figures]], $violations_before router violatio
 remove_fillers
 set snapshot [eco_snapshot]
 eco_route_layers
-log_cmd global_route -start_incremental
+eco_start_route
 set arguments [list -hold -verbose -hold_margin $margin \
   -max_buffer_percent [expr {[env_var_exists_and_non_empty ECO_HOLD_BUFFER_PERCENT] ? $::env(ECO_HOLD_BUFFER_PERCENT) : 2}]]
 append_env_var arguments SETUP_SLACK_MARGIN -setup_margin 1

@@ -33,7 +33,7 @@ eco_note "loaded, [eco_format [eco_figures]], $violations_before router violatio
 remove_fillers
 set snapshot [eco_snapshot]
 eco_route_layers
-log_cmd global_route -start_incremental
+eco_start_route
 set arguments [list -setup -verbose -skip_buffer_removal -skip_gate_cloning \
   -max_utilization [expr {[env_var_exists_and_non_empty ECO_SETUP_UTILIZATION] ? $::env(ECO_SETUP_UTILIZATION) : 65}]]
 # The repair estimates the nets it changes from their placement, which

@@ -271,6 +271,34 @@ proc eco_route_layers {} {
   source [file join $::eco_scripts global_route_layers.tcl]
 }
 
+# Take every signal wire off and start the incremental global route
+# The global router, started on a routed database, counts the routed wires
+# of every net as obstructions, on top of the layer adjustments. On run
+# 044's routed database it found 174,362 M2 resources against the 417,121
+# of the global-route stage's route, and the first setup ECO round routed
+# its 1,675 touched nets round that false congestion: a two-pin net of
+# 22 um ran to the die's south edge and back, and the new route read
+# -795.2 ps against an estimate of +19.9 ps. Since eco_route routes the
+# whole block again from its guides in any case, the wires are taken off
+# before the global router starts, so that it sees the layers' full
+# capacity. The stored guides of the other nets do not count as demand in
+# an incremental start either (a probe that moved one cell on that
+# database: five nets rerouted, demand 128 on the whole die), so the
+# touched nets take short routes and the detailed router spaces them.
+proc eco_start_route {} {
+  set cleared 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr cleared
+    }
+  }
+  eco_note "wires taken off all $cleared routed signal nets ahead of the global route"
+  log_cmd global_route -start_incremental
+}
+
 # Detailed routing of the ECO
 # On run 041's routed database the router stopped with DRT-1231 (a pin
 # without an access point) on scan-enable pins of flops that the ECO had not
@@ -336,19 +364,14 @@ proc eco_route {} {
   # that the ECO had not touched and routed the 269 touched nets among
   # them: it stopped at 743 violations (shorts and end-of-line spacing on M2
   # to M7, spread over the die) and cleared none of them in its last
-  # passes. Every signal wire is therefore taken off and the whole block is
-  # routed again from the global route's guides, as the first detailed
-  # route was.
-  set cleared 0
+  # passes. Every signal wire was therefore taken off in eco_start_route,
+  # and the whole block is routed again from the global route's guides, as
+  # the first detailed route was.
   foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr cleared
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      eco_fail "net [$net getName] still has its wires ahead of the detailed route"
     }
   }
-  eco_note "wires taken off all $cleared routed signal nets"
 
   set arguments {}
   append_env_var arguments dbProcessNode -db_process_node 1
