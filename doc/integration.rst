@@ -25,9 +25,9 @@ Clocks
      - east edge, 20.316 um from the south edge, M4
      - the ring node and scan chain 8
 
-The ``clk`` pin sits at the southwest corner, where the chip's clock spine enters each slice. Inside the block the clock is buffered at the pin by a BUFx24 and runs as a trunk of large buffers, given M6 and M7, to the taps, one tap net for each region of registers or clock gates. The trunk halves the taps at each node down to groups of at most 19, so A0's 38 taps take one node and two groups, and each group buffer drives a branch buffer for each of its taps. A balanced tree is built below each tap net, and each SRAM clock pin hangs on the register tree through a buffer. The trunk nets are routed at double spacing. The specification gives the structure and its reasons (section Floorplan).
+The ``clk`` pin sits at the southwest corner, where the chip's clock spine enters each slice. Inside the block the clock is buffered at the pin by a BUFx24 and runs as a trunk of large buffers, given M6 and M7, to the taps, one tap net for each region of registers or clock gates. The trunk halves the taps at each node down to groups of at most 19, so A0's 22 taps (run 045) take one node and two groups, and each group buffer drives a branch buffer for each of its taps. A balanced tree is built below each tap net, and each SRAM clock pin hangs on the register tree through a buffer. The trunk nets are routed at double spacing. The specification gives the structure and its reasons (section Floorplan).
 
-The top level balances all 24 slices against an insertion delay of at most 350 ps and a skew of at most 80 ps inside the slice. Both are measured at the slow corner from the ``clk`` pin to the register and SRAM clock pins, as the latest rising arrival and as the spread between the earliest and latest arrival. ``make check-clock`` measured them on A0's final database with its extracted parasitics, over 8,897 register and 10 SRAM clock pins (run 042).
+The top level balances all 24 slices against an insertion delay of at most 350 ps and a skew of at most 80 ps inside the slice. Both are measured at the slow corner from the ``clk`` pin to the register and SRAM clock pins, as the latest rising arrival and as the spread between the earliest and latest arrival. ``make check-clock`` measured them on A0's final database with its extracted parasitics, over 9,104 register and 10 SRAM clock pins (run 045).
 
 .. list-table::
    :header-rows: 1
@@ -35,24 +35,24 @@ The top level balances all 24 slices against an insertion delay of at most 350 p
 
    * - Figure
      - Limit
-     - A0, run 042 (estimate)
+     - A0, run 045 (estimate)
    * - insertion delay, latest arrival
      - at most 350 ps
-     - 316.6 ps
+     - 309.8 ps
    * - mean arrival at the registers
      -
-     - 285.8 ps
+     - 283.6 ps
    * - earliest arrival
      -
-     - 258.1 ps
+     - 260.4 ps
    * - skew
      - at most 80 ps
-     - 58.5 ps
+     - 49.3 ps
    * - arrival at the SRAM clock pins
      -
-     - 279.5 to 297.2 ps
+     - 277.8 to 303.6 ps
 
-No target applies to ``ring_clk``, and its tree is built by the tree builder alone. Sign-off puts the mean arrival at its registers at 93.3 ps at the slow corner (run 042). Its insertion delay and skew are not reported.
+No target applies to ``ring_clk``, and its tree is built by the tree builder alone. Sign-off puts the mean arrival at its registers at 90.2 ps at the slow corner (run 045). Its insertion delay and skew are not reported.
 
 Pins
 ----
@@ -173,12 +173,12 @@ The constraints give each port a share of the cycle outside the block. Each budg
 
 Each reset path is also bounded by 1,176 ps in functional mode and by 10 ns in shift mode, counting the 590 ps outside, and hold is not checked on it. ``slice_id`` reaches the ring domain within 5 ns. The standalone constraints of the hand-off name the reference register pin of each budget (the hand-off views document, section Standalone constraints).
 
-Sign-off takes the mean clock arrival midway between each register's early and late arrival. In run 042 it puts the mean of ``clk`` at 265.5 ps at the slow corner, 211.1 ps at the typical and 182.6 ps at the fast corner, and every register at a ``clk`` port lies within 24.1 ps of that mean. These arrivals are estimates (section SRAM timing views).
+Sign-off takes the mean clock arrival midway between each register's early and late arrival. In run 045 it puts the mean of ``clk`` at 263.4 ps at the slow corner, 209.7 ps at the typical and 181.6 ps at the fast corner, and every register at a ``clk`` port lies within 22.6 ps of that mean. These arrivals are estimates (section SRAM timing views).
 
 Power grid and IR drop
 ----------------------
 
-The block has one supply pair, VDD and VSS. Its supply pins are the M9 straps, ten per rail, each 1.6 um wide and running from 1.071 to 132.849 um along y (run 042). The chip's grid must connect to all of them. The exact shapes are in the abstract view.
+The block has one supply pair, VDD and VSS. Its supply pins are the M9 straps, ten per rail, each 1.6 um wide and running from 1.071 to 132.849 um along y (run 045). The chip's grid must connect to all of them. The exact shapes are in the abstract view.
 
 .. list-table::
    :header-rows: 1
@@ -215,7 +215,7 @@ The block has one supply pair, VDD and VSS. Its supply pins are the M9 straps, t
 
 On M8 and M9 the VDD and VSS straps of each pitch stand 1.6 um apart. The grid is defined in ``flow/scripts/pdn.tcl``.
 
-The requirement allows a static IR drop of 2% per rail (the specification, section Budgets), and the drops of the block and the chip add. Sign-off analysed the block's drop statically with ideal supplies at the ten M9 pins of each rail, on the final A0 database (run 042). It took the power of the workload run at the typical corner, 59.7 mW in all, which is also the block's power estimate for the chip. The activity comes from a simulation without cell delays, so glitch power is left out. The macros' power is only what their typical view and the macro power of the specification give, so the drop is an estimate.
+The requirement allows a static IR drop of 2% per rail (the specification, section Budgets), and the drops of the block and the chip add. Sign-off analysed the block's drop statically with ideal supplies at the ten M9 pins of each rail, on the final A0 database (run 045). It took the power of the workload run at the typical corner, 60.4 mW in all, which is also the block's power estimate for the chip. The activity comes from a simulation without cell delays, so glitch power is left out. The macros' power is only what their typical view and the macro power of the specification give, so the drop is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -223,19 +223,19 @@ The requirement allows a static IR drop of 2% per rail (the specification, secti
 
    * - Rail
      - Budget
-     - Block (run 042, estimate)
+     - Block (run 045, estimate)
      - Worst point
      - Left for the chip's grid
    * - VDD
      - 2% (14 mV)
-     - 1.18% (8.29 mV)
+     - 1.17% (8.21 mV)
      - deferred-queue SRAM ``u_defer.u_sram0`` at (88.4, 24.0) um
-     - 0.82% (5.71 mV)
+     - 0.83% (5.79 mV)
    * - VSS
      - 2% (14 mV)
-     - 1.14% (8.01 mV)
-     - a leaf clock buffer at (80.0, 127.4) um
-     - 0.86% (5.99 mV)
+     - 1.12% (7.84 mV)
+     - deferred-queue SRAM ``u_defer.u_sram1`` at (105.2, 23.6) um
+     - 0.88% (6.16 mV)
 
 The block's sign-off limit is the whole 2% per rail, and no smaller share is reserved for it. Your grid down to the M9 pins must stay within what the block leaves.
 
@@ -264,21 +264,21 @@ Tie ``scan_en`` and ``test_mode`` low in functional use. In scan shift both are 
    * - Chains
      - Ports
      - Domain
-     - Flops in A0 (run 042)
+     - Flops in A0 (run 045)
    * - 0 to 6
      - ``scan_in[6:0]``, ``scan_out[6:0]``
      - ``clk``
-     - 1,112 each
+     - 1,138 each
    * - 7
      - ``scan_in[7]``, ``scan_out[7]``
      - ``clk``
-     - 1,109
+     - 1,134
    * - 8
      - ``scan_in[8]``, ``scan_out[8]``
      - ``ring_clk``
-     - 70
+     - 71
 
-Scan flip-flops are assigned to the chains after global placement, each domain cut into strips by location, one chain to a strip. Once the clock tree is built, each chain takes its flops in groups by leaf clock net, from the latest arrival to the earliest. Each stage inverts the shifted data, because the scan flip-flop has only an inverted output. The flow lists each chain with its length and its flops in ``scan_chains.txt`` in the revision's results folder. In run 042 the nine chains of A0 hold 8,963 scan flip-flops in all, and ``make check-scan`` shifted through every chain of the final netlist and passed.
+Scan flip-flops are assigned to the chains after global placement, each domain cut into strips by location, one chain to a strip. Once the clock tree is built, each chain takes its flops in groups by leaf clock net, from the latest arrival to the earliest. Each stage inverts the shifted data, because the scan flip-flop has only an inverted output. The flow lists each chain with its length and its flops in ``scan_chains.txt`` in the revision's results folder. In run 045 the nine chains of A0 hold 9,171 scan flip-flops in all, and ``make check-scan`` shifted through every chain of the final netlist and passed.
 
 The SRAM macros stay enabled during shift, and a shift overwrites directory and deferred-queue words. Apply a core reset after scan test and before functional traffic. Its sweep restores a valid directory.
 
@@ -309,22 +309,22 @@ The GDS leaves the SRAM cells empty, because their views have no layout. Layout 
 Hand-off views and status
 -------------------------
 
-``make handoff`` writes the views of one revision from its final database: GDS, abstract LEF, Liberty at the slow and fast corners, netlists, SPEF, the standalone constraints of both modes, the pin order and the timing reports. Their contents and limits are described in the hand-off views document. A0's views were written from the signed-off database in run 042, and each mode's standalone constraints, read alone in a fresh session, gave the same worst slacks as the originals to 0.001 ps.
+``make handoff`` writes the views of one revision from its final database: GDS, abstract LEF, Liberty at the slow and fast corners, netlists, SPEF, the standalone constraints of both modes, the pin order and the timing reports. Their contents and limits are described in the hand-off views document. A0's views were written from the signed-off database in run 045, and each mode's standalone constraints, read alone in a fresh session, gave the same worst slacks as the originals to 0.001 ps.
 
-A0 is signed off (run 042, commit b49ab98). The full sign-off run gives SIGNOFF PASS with 28 checks passed, and the project's own checks of the floorplan, clock, scan shift and four-state reset all pass. ``signoff/pending`` is empty. The table gives the figures that integration needs, all from run 042.
+A0 is signed off (run 045, commit e519c07). The full sign-off run gives SIGNOFF PASS with 28 checks passed, and the project's own checks of the floorplan, clock, scan shift and four-state reset all pass. ``signoff/pending`` is empty. The table gives the figures that integration needs, all from run 045.
 
 .. list-table::
    :header-rows: 1
    :widths: 26 74
 
    * - Item
-     - A0, run 042
+     - A0, run 045
    * - setup, functional mode
-     - +7.6 ps at the slow corner on the extracted parasitics (estimate)
+     - +5.1 ps at the slow corner on the extracted parasitics (estimate)
    * - setup, shift mode
-     - +524.4 ps at the slow corner (estimate)
+     - +464.7 ps at the slow corner (estimate)
    * - hold
-     - +3.2 ps at the fast corner in either mode (estimate)
+     - +2.2 ps at the fast corner in either mode (estimate)
    * - clock insertion and skew
      - within both limits (estimate, section Clocks)
    * - power and static IR drop
@@ -332,12 +332,12 @@ A0 is signed off (run 042, commit b49ab98). The full sign-off run gives SIGNOFF 
    * - routing
      - no router violation on the final database, and the sign-off routing check passes
    * - design rules
-     - The deck ran on 62 of the die's 308 windows and passed them. The other windows are not checked, and 44,217 markers in 17 rules that stock blocks also break are not judged.
+     - The deck ran on 62 of the die's 308 windows and passed them. The other windows are not checked, and 47,026 markers in 17 rules that stock blocks also break are not judged.
    * - layout against netlist
      - Passes. ASAP7 has no LVS deck, so the GDS's metal and vias were traced to the cells' pins and no device was extracted.
    * - antenna
      - not run, because the kit has no antenna rules
    * - netlist against RTL
-     - Passes with ``scan_en`` and ``test_mode`` low only, and the scan outputs are not compared. 140 of 28,547 compare points rest on 20,000 random cycles rather than a proof.
+     - Passes with ``scan_en`` and ``test_mode`` low only, and the scan outputs are not compared. 163 of 29,143 compare points rest on 20,000 random cycles rather than a proof.
 
 B0's RTL, bench, coverage and mutants pass. B0 has the same outline, pin order and power grid as A0. It is placed and routed globally without overflow, but it is not routed in detail or signed off, so it has no hand-off views yet (run 043). Every layout figure in this document is A0's.

@@ -233,9 +233,9 @@ The outline is about 3 wide by 2 high. Utilization is a floorplan figure: the st
 
 The eight directory macros stand in one row along the north edge, 84 um of the core height. Bank 0 takes the west half and bank 1 the east half. In each bank the macros form two mirrored pairs, pins facing a shared channel, backs abutting. Each channel holds its pair's read registers, ECC check, bypass multiplexers and write-data path. The cluster pins, the selector, the decision unit and the snoop sequencer sit in the gap between the banks. The loops lie just south of their banks, the tracker and the deferred-queue pair in the middle of the south strip, and ingress and egress along the south edge beside their pins. The deferred-queue pair ends 2.5 um short of bank 1, about 14 um west of the middle: centred, it stood under bank 1's first SRAM, B0's global route overflowed in that column (run 027), and in A0 every east-west wire of the south strip crowded round it, so that the global route pushed the clock trunk's wires off M6 and M7 there (runs 029 and 030). The ring logic stands at the east edge. Mesh pins are grouped by channel in the order of the data flow. The south strip's east-west tracks bound the tracker: its entries are placed bit-sliced, so each entry's compare and controls cross the strip, and at the placer's uniform density A0's global route filled M2, M4 and M6 together beyond 85% in 19 bins of 12 um, up to 96% east of the deferred-queue pair, where two passes of the detailed router left 14,207 violations (runs 038 and 039). The global placement therefore may fill the south strip to 55% at most (a partial placement blockage, lifted before scan stitching), and the macro row's channels take what the strip gives up, the tracker's overflow among it. With that cap the fullest bin reads 91.3% and the detailed router ends by itself with no violation (run 041). Detailed routing starts only when no bin outside the macros is above 92% of the global route's horizontal capacity.
 
-Signals route on M1 to M7. The grid has M1 and M2 rails, M5 and M6 straps, M7 straps under the M8 and M9 mesh, and the M9 straps are the block's supply pins. Macro grids join the SRAMs' M4 supply pins. The clock is buffered at its pin in the southwest corner and runs as a trunk of large buffers on M6 and M7. The trunk's sinks are split into regions by location: each logic channel of the macro row is one region, and the south strip is halved along its longer side until each part holds about as many sinks as a channel. Registers and clock gates get separate regions, so that each tap drives one kind of load. Each region's sinks go on a tap net, and the tree builder grows a balanced tree below each tap net from a root buffer of its own at the middle of the sinks. The trunk halves the taps across the longer side of their box at each node buffer, which stands at the middle of its taps and drives its two halves, down to groups of at most 19 taps (``CLOCK_TRUNK_FANOUT``), so that A0's 38 taps take one node buffer and two groups (run 034). Each group has a group buffer at its middle and, beside it, a branch buffer for each tap that drives the tap net; no trunk wire between two buffers is longer than 150 um (``CLOCK_TRUNK_REACH``). The tree stage moves the branch buffers out to their taps, and the flow puts them back. Once the tree is built, the group buffers and then the branch buffers are sized until the middles of the arrivals below the taps agree within 3 ps, with the wires estimated again after each resize, and the global-route stage sizes them again on the routed wires. The trunk nets, from the input buffer to the branch buffers, keep double spacing to the end (``CLOCK_TRUNK_SPACING``), and every other clock net is routed without a spacing rule. With all 34 branch buffers beside one root, their wires overflowed the global route around it at double spacing (run 019). Each clock gate is split into copies that drive at most 12 registers within 40 um, and at an SRAM between its registers, with the copy at the register nearest the group's middle. A copy is an LVT ``ICGx5``, or an ``ICGx8DC`` where its group spans more than 40 um, and its gated net gets no buffers. The clock nets above the leaves are given M6 and M7, and the tree estimates its wires as M6; the leaf nets take the signal layers. Where M6 and M7 are full, the global router puts part of such a net on the layers below (run 029). The global route adds the layers' resistance to the cost of the clock nets and of the timing-critical tenth of the signal nets (resistance-aware routing), which keeps the trunk and the long critical wires on the upper layers (run 037). Once the tree is built, its buffers and gates take their SLVT twins, and each SRAM clock pin is hung through a buffer of its own on the tree net whose arrival is nearest the register mean. Insertion delay must stay within 350 ps and skew within 80 ps, because the top level balances all 24 slices to that figure.
+Signals route on M1 to M7. The grid has M1 and M2 rails, M5 and M6 straps, M7 straps under the M8 and M9 mesh, and the M9 straps are the block's supply pins. Macro grids join the SRAMs' M4 supply pins. The clock is buffered at its pin in the southwest corner and runs as a trunk of large buffers on M6 and M7. The trunk's sinks are split into regions by location: each logic channel of the macro row is one region, and the south strip is halved along its longer side until each part holds about as many sinks as a channel. Registers and clock gates get separate regions, so that each tap drives one kind of load. Each region's sinks go on a tap net, and the tree builder grows a balanced tree below each tap net from a root buffer of its own at the middle of the sinks. The trunk halves the taps across the longer side of their box at each node buffer, which stands at the middle of its taps and drives its two halves, down to groups of at most 19 taps (``CLOCK_TRUNK_FANOUT``), so that A0's 22 taps take one node buffer and two groups (run 045). Each group has a group buffer at its middle and, beside it, a branch buffer for each tap that drives the tap net; no trunk wire between two buffers is longer than 150 um (``CLOCK_TRUNK_REACH``). The tree stage moves the branch buffers out to their taps, and the flow puts them back. Once the tree is built, the group buffers and then the branch buffers are sized until the middles of the arrivals below the taps agree within 3 ps, with the wires estimated again after each resize, and the global-route stage sizes them again on the routed wires. The trunk nets, from the input buffer to the branch buffers, keep double spacing to the end (``CLOCK_TRUNK_SPACING``), and every other clock net is routed without a spacing rule. With all 34 branch buffers beside one root, their wires overflowed the global route around it at double spacing (run 019). Each clock gate is split into copies that drive at most 12 registers within 40 um, and at an SRAM between its registers, with the copy at the register nearest the group's middle. A copy is an LVT ``ICGx5``, or an ``ICGx8DC`` where its group spans more than 40 um, and its gated net gets no buffers. The clock nets above the leaves are given M6 and M7, and the tree estimates its wires as M6; the leaf nets take the signal layers. Where M6 and M7 are full, the global router puts part of such a net on the layers below (run 029). The global route adds the layers' resistance to the cost of the clock nets and of the timing-critical tenth of the signal nets (resistance-aware routing), which keeps the trunk and the long critical wires on the upper layers (run 037). Once the tree is built, its buffers and gates take their SLVT twins, and each SRAM clock pin is hung through a buffer of its own on the tree net whose arrival is nearest the register mean. Insertion delay must stay within 350 ps and skew within 80 ps, because the top level balances all 24 slices to that figure.
 
-Timing is closed on the routed block in five steps. The global-route stage repairs slew, capacitance, setup and hold on the global route's parasitics, with the layers' wire capacitance raised by 12% (``LAYER_CAPACITANCE_FACTOR``), the ratio of the extraction to a fresh global route over the nets above 2 fF (run 042). The nets that a repair changes are routed incrementally among the stored routes, and on A0 such routes read 60 to 130 ps better than a fresh route of the same netlist, so the stage then routes the whole netlist afresh and repairs once more on that route (run 042). After detailed routing, two setup ECO rounds each repair setup to 30 ps over zero and hold to the 10 ps margin on the extraction and route the whole block again from its guides; since each new route moves the worst paths by tens of ps, a round whose result is worse than its input keeps its input. The setup misses left after them are closed without new wires: the LVT cells on the paths below 5 ps take their SLVT twins, which have the same footprint and pins, a swap that makes a hold path fail is taken back, and the drivers of pins over their slew or capacitance limit take their twins as well. The hold ECO then repairs any hold miss that the extraction still shows. Otherwise SLVT is kept to the clock tree, and the SLVT share stays within 28% of the placed cells.
+Timing is closed on the routed block in five steps. The global-route stage repairs slew, capacitance, setup and hold on the global route's parasitics, with the layers' wire capacitance raised by 12% (``LAYER_CAPACITANCE_FACTOR``), the ratio of the extraction to a fresh global route over the nets above 2 fF (run 042). The nets that a repair changes are routed incrementally among the stored routes, and on A0 such routes read 60 to 130 ps better than a fresh route of the same netlist, so the stage then routes the whole netlist afresh and repairs once more on that route (run 042). After detailed routing, two setup ECO rounds each repair setup to 30 ps over zero and hold to the 10 ps margin on the extraction, take every routed wire off, route the changed nets globally and route the whole block again in detail from its guides (the global router counts routed wires as obstructions, run 045); since each new route moves the worst paths by tens of ps, a round whose result is worse than its input keeps its input. The setup misses left after them are closed without new wires: the LVT cells on the paths below 5 ps take their SLVT twins, which have the same footprint and pins, a swap that makes a hold path fail is taken back, and the drivers of pins over their slew or capacitance limit take their twins as well. The hold ECO then repairs any hold miss that the extraction still shows. Otherwise SLVT is kept to the clock tree, and the SLVT share stays within 28% of the placed cells.
 
 Budgets
 -------

@@ -2,39 +2,40 @@
 
 Coucal-HA is one home-agent and snoop-filter slice of a 24-slice CPU-GPU server chip, in ASAP7 at 850 MHz. It routes its own cluster's requests to their home slice (the line address modulo 24), and for the lines homed here it orders requests per line in a conflict tracker, looks them up in a 4,096-entry directory held in eight 256x128 SRAM macros, and sends snoops, memory requests and completions over credit-based mesh-stop channels. Deferred requests wait in two 128x64 macros. Two revisions come from one RTL tree: A0, the base, and B0, which adds read combining.
 
-![A0 signed off, run 042](runs/042-final-units.png)
+![A0 signed off, run 045](runs/045-final-units.png)
 
-The picture is run 042's final A0 database, the one signed off, cells only: the eight directory macros in the north row (bank 0 west, bank 1 east) with their logic channels, the deferred-queue pair in the south strip, and the cells coloured by unit (tracker blue, bank 0 purple, bank 1 cyan, deferred queue orange, ingress green, egress teal, selector red, decision magenta, snoop sequencer lime, configuration brown, clock buffers and gates yellow). The clock pin is the yellow square at the southwest corner.
+The picture is run 045's final A0 database, the one signed off at the current RTL, cells only: the eight directory macros in the north row (bank 0 west, bank 1 east) with their logic channels, the deferred-queue pair in the south strip, and the cells coloured by unit (tracker blue, bank 0 purple, bank 1 cyan, deferred queue orange, ingress green, egress teal, selector red, decision magenta, snoop sequencer lime, configuration brown, clock buffers and gates yellow). The clock pin is the yellow square at the southwest corner.
 
 ## Status
 
-A0 is not signed off at the current RTL. Four faults at the ports were mended in the RTL of both revisions (commit d1f1a34): a full set could hang the slice, a miss that needed a valid victim could starve while its set was hit, the reset epoch repeated after four core resets (it is now 16 bits), and the ring node took the core reset's asynchronous assertion into several flip-flops. A0 was built again from synthesis with the unchanged flow (run 044): it routes in detail with no violation and reads -95.6 ps of setup and -8.1 ps of hold on the extraction, against -34.1 ps in run 042. The first setup ECO round's new route read -795.2 ps, with a few nets of the snoop-target path detoured by several hundred micrometres, so the round dropped its result, and the build was stopped there. The threshold-voltage ECO closes only misses of about 25 ps, so no sign-off was run on this RTL. The sign-off of run 042 (`make signoff REVISION=a0`, SIGNOFF PASS and every own check, figures in `runs/signoff.csv`; `signoff run --release` in run 043's record) is of the RTL before the mend, at commit b49ab98. There, setup at the slow corner was +7.6 ps and hold at the fast corner +3.2 ps on the extracted parasitics, after a density cap of 55% over the south strip during global placement (runs 040 and 041), a fresh global route before the global-route stage's last repair, two setup ECO rounds on the extraction, and a threshold-voltage ECO (run 042). `signoff`'s drc ran the deck on 62 of the die's 308 windows, as the command draws them, so the other windows were not checked. B0 is not signed off: it has no routed database. Its placement caps the south strip at 80%, the middle channel at 25% and the placer's target density at 0.90, and its global-route stage ends without overflow at -9.2 ps of setup, but 16 bins of the strip are over the usage gate ahead of detailed routing (97.0% at the fullest, against 92%), so the flow stops there. A detailed route started past the gate as a probe still had 58,337 violations after three passes and was stopped (run 043). B0's figures are of the RTL before the mend.
+A0 is signed off at the current RTL (run 045, commit e519c07): `make signoff REVISION=a0` gives SIGNOFF PASS with 28 checks passed, and every own check passes, with setup at the slow corner +5.1 ps and hold at the fast corner +2.2 ps on the extracted parasitics (figures in `runs/signoff.csv`). Four faults at the ports were mended in the RTL of both revisions (commit d1f1a34): a full set could hang the slice, a miss that needed a valid victim could starve while its set was hit, the reset epoch repeated after four core resets (it is now 16 bits), and the ring node took the core reset's asynchronous assertion into several flip-flops. A0 was then built again from synthesis with the unchanged flow (run 044). It routes in detail with no violation and reads -95.6 ps of setup and -8.1 ps of hold on the extraction (run 042, before the mend: -34.1 ps). Its first setup ECO round routed the changed nets in long detours, because the global router, started on the routed database, counted every routed wire as an obstruction. The ECO stages now take the wires off before that route (run 045), and the round then read -25.4 ps. A second round read worse and kept the first's result, and the threshold-voltage ECO took the rest (363 cells to SLVT). The closure rests, as in run 042, on a density cap of 55% over the south strip during global placement (runs 040 and 041), a fresh global route before the global-route stage's last repair, the setup ECO on the extraction and the threshold-voltage ECO. `signoff`'s drc ran the deck on 62 of the die's 308 windows, as the command draws them, so the other windows were not checked. `signoff run --release` has not been run at this RTL. B0 is not signed off: it has no routed database. Its placement caps the south strip at 80%, the middle channel at 25% and the placer's target density at 0.90, and its global-route stage ends without overflow at -9.2 ps of setup, but 16 bins of the strip are over the usage gate ahead of detailed routing (97.0% at the fullest, against 92%), so the flow stops there. A detailed route started past the gate as a probe still had 58,337 violations after three passes and was stopped (run 043). B0's layout figures are of the RTL before the mend.
 
-A0's routed figures below come from run 044 on the current RTL where that run measured them, and otherwise from the sign-off of run 042 (commit b49ab98, before the mend), marked as such; B0's come from the runs named. The testbench figures are of the current RTL. The closure note in doc/ gives the margins of both revisions and what the read combining cost, and the integration note what the chip needs from a slice.
+A0's layout figures below come from run 045's sign-off at the current RTL, or from runs 044 and 045 where named; B0's come from the runs named. The testbench figures are of the current RTL. The closure note in doc/ gives the margins of both revisions and what the read combining cost, and the integration note what the chip needs from a slice.
 
 | Target | Specification | A0 | B0 |
 |---|---|---|---|
 | Sustained lookups per cycle | at least 0.85 | 0.898 (testbench `workload`) | 0.892 (testbench `workload`) |
 | Lookup latency without contention | at most 8 cycles | 7 or 8 cycles (`latency`) | 7 or 8 cycles (`latency`) |
-| Setup at SS, 0.63 V, 100 C, 5% OCV | slack at least 0 | -95.6 ps routed and extracted (run 044); +7.6 ps in run 042's sign-off before the mend | -9.2 ps at the end of the global-route stage, +0.9 ps after the tree (run 043) |
-| Hold at FF | slack at least 0 | -8.1 ps routed and extracted, before the hold ECO (run 044); +3.2 ps in run 042's sign-off | +8.8 ps at the end of the global-route stage (run 043) |
-| Utilization at placement | 51% (A0), about 55% (B0) | 52.4% (run 044); 50.7% in run 042 | 56.5% (run 043) |
+| Setup at SS, 0.63 V, 100 C, 5% OCV | slack at least 0 | +5.1 ps, `signoff` on extracted parasitics (run 045) | -9.2 ps at the end of the global-route stage, +0.9 ps after the tree (run 043) |
+| Hold at FF | slack at least 0 | +2.2 ps, `signoff` on extracted parasitics (run 045) | +8.8 ps at the end of the global-route stage (run 043) |
+| Utilization at placement | 51% (A0), about 55% (B0) | 52.4% (runs 044 and 045) | 56.5% (run 043) |
 | Outline | about 3:2, frozen | die 216.0 by 133.9 um (1.61), 28,926 um2 | the same outline and pin order |
-| Placed cells | measured size | 54,952 at placement (run 044); 52,712 at placement, 55,200 routed in run 042 | 60,152 at placement (run 043) |
-| SLVT share | at most 28% | not measured on run 044; 2.9% of 55,200 cells in run 042 | not built |
-| Clock insertion, skew | at most 350 ps, 80 ps | not measured on run 044; 316.6 ps, 58.5 ps on extracted parasitics in run 042 | not measured on a route |
-| Routing | M1 to M7, clean | no router violation after 14 passes (run 044), no deck run; run 042: `signoff` routing, drc (62 of 308 windows) and lvs pass | global route without overflow; 16 strip bins over the 92% usage gate, not routed in detail (run 043) |
-| Static IR drop | within 2% per rail | not run on run 044; `signoff` ir passed at 59.7 mW in run 042 | not built |
-| Coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | 100% of lines, 99.8% of branches |
+| Placed cells | measured size | 54,952 at placement (run 044), 57,558 routed (run 045) | 60,152 at placement (run 043) |
+| SLVT share | at most 28% | 2.6% of 57,558 cells (run 045) | not built |
+| Clock insertion, skew | at most 350 ps, 80 ps | 309.8 ps, 49.3 ps on extracted parasitics (run 045) | not measured on a route |
+| Routing | M1 to M7, clean | `signoff` routing, drc (62 of 308 windows) and lvs pass (run 045) | global route without overflow; 16 strip bins over the 92% usage gate, not routed in detail (run 043) |
+| Static IR drop | within 2% per rail | 1.17% on VDD, 1.12% on VSS at 60.4 mW, `signoff` ir (run 045) | not built |
+| Coverage | 90% of lines and branches | 100% of lines, 99.5% of branches (402 of 404) | 100% of lines, 99.5% of branches (429 of 431) |
 | Mutants caught | 85% of the general draw, 70% in control logic | 26 of 30, 20 of 20 | 26 of 30, 19 of 20 (one surviving mutant in the attach test) |
 
 The RTL was frozen at commit 1863695 with the outline. Four changes followed, each with a report as its reason: the tracker keeps its own copy of the read stage's bank and set (run 014's worst path), each register that the RTL held twice is held once (run 014's `rtl` check), B0's read combining behind `COUCAL_READ_COMBINE`, and the mends of commit d1f1a34 (bounded replays at a full set, the 16-bit reset epoch and the ring node's core-reset flip-flop), each with a testbench run that fails on the RTL before it (`full_set`, `starve`, `epoch_wrap`, `ring_split`). A0's RTL, as the compiler sees it without the define, is unchanged by B0.
 
-What is closed: the interface and specification, the protocol models (`make model`, A0 and B0), the RTL of both revisions, the self-checking testbench and reference model with all runs passing under `signoff` for both revisions, coverage and mutants in CI for both, the constraints of both modes, the flow to GDS with its ECO stages, deciding each stage by the content of its inputs, and A0's sign-off and hand-off views of run 042 for the RTL before the mend. `signoff/pending` is empty, because no sign-off has been run on the current RTL. What is open: A0's setup closure and sign-off at the current RTL (run 044 stops at -95.6 ps with its first setup ECO round's route dropped), A0's hand-off views at the current RTL, B0's route and sign-off, its hand-off views, and release 1.0.
+What is closed: the interface and specification, the protocol models (`make model`, A0 and B0), the RTL of both revisions, the self-checking testbench and reference model with all runs passing under `signoff` for both revisions, coverage and mutants in CI for both, the constraints of both modes, the flow to GDS with its ECO stages, deciding each stage by the content of its inputs, and A0's sign-off and hand-off views at the current RTL (run 045). `signoff/pending` is empty. What is open: `signoff run --release` at the current RTL, B0's route and sign-off, its hand-off views, and release 1.0.
 
 ## Known weaknesses
 
-* A0 at the current RTL routes 61.5 ps worse than run 042 at the same point (-95.6 against -34.1 ps), with 2,240 more cells at placement, and its first setup ECO round's whole-block route laid nets of the snoop-target path several hundred micrometres long (-795.2 ps, run 044). The cause of those detours is not known.
+* A0 at the current RTL routed 61.5 ps worse than run 042 at the same point (-95.6 against -34.1 ps, run 044). Synthesis gives 2,105 more cells than at the RTL before the mend (55,009 against 52,904 with the same flow): 208 more flip-flops and about 1,900 more logic cells (run 045). Which part of the mend drew them, and whether they cost the slack, was not measured. The same-set test now reads `allocate`, which lies behind the tracker match.
+* A0's setup margin at the current RTL is +5.1 ps, and the threshold-voltage ECO took the last 30.5 ps of it (run 045).
 * The `ring_split` run needs the probe define `COUCAL_RING_PROBE`, because it reaches inside the ring node, which `signoff`'s bench may not do. So it runs from `tb/runs.txt` only, not under `signoff` or in CI.
 * A replaying miss holds the request buffer's head of its bank and set, so the requests behind that head wait too, for up to about 20 cycles in the `starve` run; the workload's figure did not change. The reset epoch still repeats after 65,536 core-reset releases.
 * B0's setup is +0.9 ps after the tree stage and -9.2 ps at the end of the global-route stage (run 043); it has not been timed on a detailed route, so whether the tracker match path, which B0 extends with the attach condition, limits it is not known.
@@ -53,14 +54,15 @@ What is closed: the interface and specification, the protocol models (`make mode
 * The global router never sees the trunk's double spacing, which returns only for the detailed router, because the global router drops the rule net by net whenever overflow is left anywhere (run 022).
 * The nets that a repair on the global route makes or changes are estimated from the placement until they are routed, and the route carries about 1.27 times the estimate's wire capacitance (run 031): run 034's second timing repair ended at -0.3 ps by its own count and read -70.1 ps once its nets were routed. The stage therefore repairs slew and timing in turns (run 034). Raising the estimate to the route's figures for the whole flow made the clock worse and was not taken (run 032).
 * The global-route stage's figures hold only for its own route: its end database, routed again from scratch, read -202.6 ps of setup and -22.5 ps of hold against the stage's -45.8 ps and +7.1 ps, with two long wires of the worst path on the resistive lower layers (run 034). With the layers' resistance in the route's cost for the critical nets (run 037) the stage starts from -37.0 ps instead of -317.9 ps, and its end database routed again from scratch reads -15.5 ps against the stage's +0.6 ps. On extraction after detailed routing, run 041 read -102.4 ps against the stage's +0.4 ps, and run 042, with the fresh route, -34.1 ps against -2.3 ps.
-* A0's setup closes on a small margin and in part by chance: each setup ECO round routes the whole block again, and each new route moves the worst paths by tens of ps (estimates of +26.7, +21.0 and +16.0 ps read -22.6, -16.0 and -135.0 ps once routed, runs 041 and 042). The threshold-voltage ECO closes the misses left (426 cells to SLVT gave 23.6 ps in run 042) only while they stay that small. An incremental route of the ECO's nets among the kept wires stuck at 743 violations on run 041's database.
-* The global-route stage ends near zero on its own incremental routes, while a fresh route of the same netlist reads 60 to 130 ps worse; the stage therefore routes afresh before its last repair (run 042), and its last figure again rests on the incremental routes of that repair's nets. The routed database still read -34.1 ps before the ECOs.
+* A0's setup closes on a small margin and in part by chance: each setup ECO round routes the whole block again, and each new route moves the worst paths by tens of ps (run 045: estimates of +19.9 and -5.1 ps read -25.4 and -71.8 ps once routed; runs 041 and 042: +26.7, +21.0 and +16.0 ps read -22.6, -16.0 and -135.0 ps). The threshold-voltage ECO closes the misses left (363 cells to SLVT gave 30.5 ps in run 045) only while they stay that small. An incremental route of the ECO's nets among the kept wires stuck at 743 violations on run 041's database.
+* The ECO's global route starts with no wires in the block (run 045), and the stored guides of the untouched nets do not count as demand in it, so the ECO's nets are routed without regard to congestion and left to the detailed router. With the wires in place the global router counted them as obstructions on top of the layer adjustments and detoured the ECO's nets by hundreds of micrometres (run 044); whether that also caused the estimates' misses of runs 041 and 042 was not checked.
+* The global-route stage ends near zero on its own incremental routes, while a fresh route of the same netlist reads 60 to 130 ps worse; the stage therefore routes afresh before its last repair (run 042), and its last figure again rests on the incremental routes of that repair's nets. The routed database still read -34.1 ps before the ECOs in run 042, and -95.6 ps at the current RTL (run 044).
 * The hold ECO's pass-through copies its input with the input's date, so each later `make` runs that two-minute pass-through again, with the same result (run 042).
 * The trunk's middle node buffer stands in the fullest part of M6, over the tracker, and the global route takes its wire to the western half over twice its length and partly below M6, so that half arrives about 40 ps late and the balance on the route can only slow the other half (run 033).
 * The tree stage estimates every clock wire as M6, while the leaf nets route on the signal layers and the global route detours the trunk's long wires and puts parts of them on M2 to M5. Every register arrives about 100 ps later on the global route than the tree stage estimates (runs 023 and 028). Lead buffers for the long trunk wires, routing the trunk after the other nets, balancing it on estimated wires with its root moved, and building the tree for M4 wires did not bring the clock within its limits on the global route (runs 026 and 028).
 * The tree stage balances the trunk on bare pins from its second sizing pass on, because a resized buffer loses its nets' wire parasitics until the next estimate, so the balance that it reports does not hold on wires. Estimating again after each pass was tried with the root moved and came out worse at the end of the global-route stage, so the flow keeps the fault for now (run 028). Any script that resizes cells and then reads timing without a new estimate has the same hazard.
 * By the acceptance rule at most 35 of the 36 request entries are live at once, so entry 35 and its logic are never used (found through a surviving B0 mutant; not confirmed by simulation). The workload figures were measured with that rule in place.
-* The saturation arm of the 32-bit `LOOKUPS` counter needs 2^32 lookups and is the one branch that coverage leaves out.
+* Coverage leaves out two branches. The saturation arm of the 32-bit `LOOKUPS` counter needs 2^32 lookups. The ring node's wait in its access phase for an earlier acknowledge to fall (`coucal_ring`, the last arm of the access state) was reached by the bench before the mend of commit d1f1a34 (A0: 395 of 396 branches) and is not reached since. By reasoning, not by a trace: the core-ready flip-flop that the mend added raises the node's core-ready one ring cycle later after a core reset, and at the bench's clock ratio the acknowledge that the core raises as it leaves reset has fallen by then. No run was added for it.
 
 ## Tools
 
@@ -93,7 +95,7 @@ The project needs these tools, all installed on the build machine:
 | `make pin-order` | writes `constraints/coucal_ha.pins` from the A0 placement |
 | `make handoff` | the hand-off views of one revision from its final database into `build/REVISION/handoff/`: GDS, abstract LEF, Liberty at the slow and fast corners, netlists with and without physical cells, SPEF, standalone SDC of each mode, pin order and timing reports (`doc/handoff.rst`) |
 
-The route target runs global routing (`5_1_grt.odb`), detailed routing and fill (`5_3_fillcell.odb`), two rounds of the setup ECO (`eco_setup.tcl`, giving `5_4_eco_setup_1.odb` and `5_4_eco_setup.odb`; each round routes the whole block again and keeps its input when its result is worse), the threshold-voltage ECO (`eco_vt.tcl`, giving `5_4_eco_vt.odb`: the LVT cells on paths still below 5 ps of setup slack, and the drivers of pins over their slew or capacitance limit, take their SLVT twins without any wire change) and the hold ECO (`eco_hold.tcl`, giving `5_5_eco_hold.odb`). Each ECO script reads the database named by `ECO_INPUT` and writes `ECO_OUTPUT` with its SDC beside it, both in the results folder. The last ECO's database and SDC are copied to `5_route.odb` and `5_route.sdc`, which the finish stage reads.
+The route target runs global routing (`5_1_grt.odb`), detailed routing and fill (`5_3_fillcell.odb`), two rounds of the setup ECO (`eco_setup.tcl`, giving `5_4_eco_setup_1.odb` and `5_4_eco_setup.odb`; each round routes the whole block again and keeps its input when its result is worse), the threshold-voltage ECO (`eco_vt.tcl`, giving `5_4_eco_vt.odb`: the LVT cells on paths still below 5 ps of setup slack, and the drivers of pins over their slew or capacitance limit, take their SLVT twins without any wire change) and the hold ECO (`eco_hold.tcl`, giving `5_5_eco_hold.odb`). The setup and hold ECOs take every signal wire off before their incremental global route, since the global router counts routed wires as obstructions (run 045), and then route the whole block in detail from the guides. Each ECO script reads the database named by `ECO_INPUT` and writes `ECO_OUTPUT` with its SDC beside it, both in the results folder. The last ECO's database and SDC are copied to `5_route.odb` and `5_route.sdc`, which the finish stage reads.
 
 CI runs three groups as background jobs: the function checks of A0, those of B0, and the flow of A0 to placement. The flow takes a quarter of `CI_JOBS` (8 unless set, and at least 2 threads), and the two function groups share the rest. Each group writes its log to `build/ci/function-a0.log`, `build/ci/function-b0.log` or `build/ci/flow.log`, which is printed when the group ends, and the summary counts the steps of all three. A group that stops without giving its counts is counted as a failed step.
 
