@@ -44,6 +44,14 @@ in the setup and the hold ECO alike. The touched nets then take short
 routes, without regard to the other nets' congestion, and the detailed
 router spaces them.
 
+``eco_route`` now checks that no signal net has wires ahead of its
+detailed route. ``runs/eco_wire_check_probe.tcl`` starts the incremental
+route with the wires in place, as the ECO did before, and the check
+stopped it as it should (on run 044's ``5_3_named.odb``)::
+
+    Probe: FAIL: net _00000_ still has its wires ahead of the detailed route
+    PROBE PASS: eco_route stopped on its wire check: Probe: net _00000_ still has its wires ahead of the detailed route
+
 Whether the estimates' misses of runs 041 and 042 (+16.0 ps estimated,
 -135.0 ps routed) had the same cause was not checked.
 

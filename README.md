@@ -122,5 +122,5 @@ Build results go to `build/`, which you can make a link to a larger disk.
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `designs/` | the design descriptions of each revision |
 | `doc/` | specification, interface, design review, protocol models and testbench guides |
-| `runs/` | the run records and their table |
+| `runs/` | the run records and their table, and the scripts that they name (layout pictures, calibrations, the worst path, the ECO wire-check probe) |
 | `tests/cases/` | the project's own test inputs |
