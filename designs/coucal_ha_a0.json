@@ -1,26 +1,26 @@
 {
   "top": "coucal_ha",
   "files": [
-    "rtl/coucal_pkg.sv",
-    "rtl/coucal_clock_gate.sv",
-    "rtl/coucal_sync.sv",
-    "rtl/coucal_reset_sync.sv",
-    "rtl/coucal_sram_256x128.sv",
-    "rtl/coucal_sram_128x64.sv",
-    "rtl/coucal_secded_encode.sv",
-    "rtl/coucal_secded_decode.sv",
-    "rtl/coucal_sel.sv",
-    "rtl/coucal_ingress.sv",
-    "rtl/coucal_tracker.sv",
-    "rtl/coucal_defer.sv",
-    "rtl/coucal_dir_bank.sv",
-    "rtl/coucal_decide.sv",
-    "rtl/coucal_snoop_seq.sv",
-    "rtl/coucal_rsp.sv",
-    "rtl/coucal_egress.sv",
-    "rtl/coucal_ring.sv",
-    "rtl/coucal_cfg.sv",
-    "rtl/coucal_ha.sv"
+    "build/eco/src/rtl/coucal_pkg.sv",
+    "build/eco/src/rtl/coucal_clock_gate.sv",
+    "build/eco/src/rtl/coucal_sync.sv",
+    "build/eco/src/rtl/coucal_reset_sync.sv",
+    "build/eco/src/rtl/coucal_sram_256x128.sv",
+    "build/eco/src/rtl/coucal_sram_128x64.sv",
+    "build/eco/src/rtl/coucal_secded_encode.sv",
+    "build/eco/src/rtl/coucal_secded_decode.sv",
+    "build/eco/src/rtl/coucal_sel.sv",
+    "build/eco/src/rtl/coucal_ingress.sv",
+    "build/eco/src/rtl/coucal_tracker.sv",
+    "build/eco/src/rtl/coucal_defer.sv",
+    "build/eco/src/rtl/coucal_dir_bank.sv",
+    "build/eco/src/rtl/coucal_decide.sv",
+    "build/eco/src/rtl/coucal_snoop_seq.sv",
+    "build/eco/src/rtl/coucal_rsp.sv",
+    "build/eco/src/rtl/coucal_egress.sv",
+    "build/eco/src/rtl/coucal_ring.sv",
+    "build/eco/src/rtl/coucal_cfg.sv",
+    "build/eco/src/rtl/coucal_ha.sv"
   ],
   "inc": [],
   "clocks": [
@@ -51,7 +51,7 @@
     "top": "coucal_ha_tb",
     "files": [
       "model/coucal_ref_pkg.sv",
-      "tb/coucal_ha_tb.sv"
+      "build/eco/src/tb/coucal_ha_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -64,7 +64,7 @@
       "+test=credits +slice=13",
       "+test=selector +slice=2",
       "+test=latency,starve +slice=19",
-      "+test=ring +slice=5",
+      "+test=ring,ring_interrupt +slice=5 +interrupt_stride=8 +interrupt_widths=1",
       "+test=core_reset,epoch_wrap +slice=9",
       "+test=ring_reset +slice=16",
       "+test=ordering +slice=3",

@@ -1,7 +1,7 @@
 Coucal-HA hand-off views
 ========================
 
-Chip integration receives each revision as a set of views written from its final database. ``make handoff REVISION=a0`` (or ``b0``) runs the flow to the final stage where needed, reads ``6_final.odb`` and ``6_final.gds`` of that revision and writes the views to ``build/REVISION/handoff/``. Nothing in that folder is committed.
+Chip integration receives each revision as a set of views written from its final database. ``make handoff REVISION=a0`` (or ``b0``) runs the flow to the final stage where needed, reads ``6_final.odb`` and ``6_final.gds`` of that revision (for A0 those of its ring node ECO, under ``build/a0-eco``) and writes the views to ``build/REVISION/handoff/``. Nothing in that folder is committed.
 
 .. list-table::
    :header-rows: 1

@@ -170,7 +170,7 @@ A lookup reaches its first output port in 7 cycles, or 8 when it waits one cycle
 Clocks, resets and test
 -----------------------
 
-``clk`` (1.176 ns) enters at the southwest corner and clocks everything but the ring node. ``ring_clk`` (10 ns) is asynchronous to ``clk`` and enters on the east edge. In scan shift both run at 10 ns. The register ring crosses between them by a four-phase request and acknowledge handshake whose address and data are held stable in the sending domain (a qualified crossing), and the request and acknowledge levels pass through two-stage synchronizers. The core reset reaches the ring node through a reset synchronizer in ``ring_clk``, which asserts asynchronously and releases after two ``ring_clk`` edges, and then through one more flip-flop in ``ring_clk``. Every flip-flop of the node therefore sees one assertion at the same edge. An access that the core reset interrupts ends with the error flag, and the next access is performed.
+``clk`` (1.176 ns) enters at the southwest corner and clocks everything but the ring node. ``ring_clk`` (10 ns) is asynchronous to ``clk`` and enters on the east edge. In scan shift both run at 10 ns. The register ring crosses between them by a four-phase request and acknowledge handshake whose address and data are held stable in the sending domain (a qualified crossing), and the request and acknowledge levels pass through two-stage synchronizers. The core reset reaches the ring node through a reset synchronizer in ``ring_clk``, which asserts asynchronously and releases after two ``ring_clk`` edges. The node's state and frame read the synchronizer's output through one more flip-flop in ``ring_clk``, so they see one assertion at the same edge. Two single flip-flops read the synchronizer's output directly. The request rises only at an edge where the output is high, so a core reset that starts after the previous edge and ends before this one cannot let the core perform an access that the node then ends with the error flag. The reply's error flag is also set from the output at the edge where the node takes the acknowledge, so a reset that starts one edge before the access ends gives the error flag. The state never takes the output as data, and in any one edge at most one of those two flip-flops does, because the request rises only before the acknowledge arrives. An access that the core reset interrupts ends with the error flag, and the next access is performed.
 
 Each reset is asserted asynchronously and released through a two-stage synchronizer in its own domain. Every other flip-flop has a synchronous reset or none, because ASAP7 has no scan flip-flop with an asynchronous reset. In ``test_mode`` the synchronizers are bypassed, so the reset pins control reset during capture. What a reset of one domain alone does is given in the interface document (Coucal-HA interface, Resets). Each release of the core reset advances a 16-bit reset epoch that every snoop and memory read carries and every response echoes. The generation bit alone cannot tell a late response from before a reset, because the reset clears the generations and the next allocation gives the same value.
 
@@ -236,6 +236,8 @@ The eight directory macros stand in one row along the north edge, 84 um of the c
 Signals route on M1 to M7. The grid has M1 and M2 rails, M5 and M6 straps, M7 straps under the M8 and M9 mesh, and the M9 straps are the block's supply pins. Macro grids join the SRAMs' M4 supply pins. The clock is buffered at its pin in the southwest corner and runs as a trunk of large buffers on M6 and M7. The trunk's sinks are split into regions by location: each logic channel of the macro row is one region, and the south strip is halved along its longer side until each part holds about as many sinks as a channel. Registers and clock gates get separate regions, so that each tap drives one kind of load. Each region's sinks go on a tap net, and the tree builder grows a balanced tree below each tap net from a root buffer of its own at the middle of the sinks. The trunk halves the taps across the longer side of their box at each node buffer, which stands at the middle of its taps and drives its two halves, down to groups of at most 19 taps (``CLOCK_TRUNK_FANOUT``), so that A0's 22 taps take one node buffer and two groups (run 045). Each group has a group buffer at its middle and, beside it, a branch buffer for each tap that drives the tap net; no trunk wire between two buffers is longer than 150 um (``CLOCK_TRUNK_REACH``). The tree stage moves the branch buffers out to their taps, and the flow puts them back. Once the tree is built, the group buffers and then the branch buffers are sized until the middles of the arrivals below the taps agree within 3 ps, with the wires estimated again after each resize, and the global-route stage sizes them again on the routed wires. The trunk nets, from the input buffer to the branch buffers, keep double spacing to the end (``CLOCK_TRUNK_SPACING``), and every other clock net is routed without a spacing rule. With all 34 branch buffers beside one root, their wires overflowed the global route around it at double spacing (run 019). Each clock gate is split into copies that drive at most 12 registers within 40 um, and at an SRAM between its registers, with the copy at the register nearest the group's middle. A copy is an LVT ``ICGx5``, or an ``ICGx8DC`` where its group spans more than 40 um, and its gated net gets no buffers. The clock nets above the leaves are given M6 and M7, and the tree estimates its wires as M6; the leaf nets take the signal layers. Where M6 and M7 are full, the global router puts part of such a net on the layers below (run 029). The global route adds the layers' resistance to the cost of the clock nets and of the timing-critical tenth of the signal nets (resistance-aware routing), which keeps the trunk and the long critical wires on the upper layers (run 037). Once the tree is built, its buffers and gates take their SLVT twins, and each SRAM clock pin is hung through a buffer of its own on the tree net whose arrival is nearest the register mean. Insertion delay must stay within 350 ps and skew within 80 ps, because the top level balances all 24 slices to that figure.
 
 Timing is closed on the routed block in five steps. The global-route stage repairs slew, capacitance, setup and hold on the global route's parasitics, with the layers' wire capacitance raised by 12% (``LAYER_CAPACITANCE_FACTOR``), the ratio of the extraction to a fresh global route over the nets above 2 fF (run 042). The nets that a repair changes are routed incrementally among the stored routes, and on A0 such routes read 60 to 130 ps better than a fresh route of the same netlist, so the stage then routes the whole netlist afresh and repairs once more on that route (run 042). After detailed routing, two setup ECO rounds each repair setup to 30 ps over zero and hold to the 10 ps margin on the extraction, take every routed wire off, route the changed nets globally and route the whole block again in detail from its guides (the global router counts routed wires as obstructions, run 045); since each new route moves the worst paths by tens of ps, a round whose result is worse than its input keeps its input. The setup misses left after them are closed without new wires: the LVT cells on the paths below 5 ps take their SLVT twins, which have the same footprint and pins, a swap that makes a hold path fail is taken back, and the drivers of pins over their slew or capacitance limit take their twins as well. The hold ECO then repairs any hold miss that the extraction still shows. Otherwise SLVT is kept to the clock tree, and the SLVT share stays within 28% of the placed cells.
+
+A functional change after sign-off is made as an ECO on the signed-off routed database. Its cells are placed with every other cell locked, and only the nets that it touches are routed again among the kept wires, so that the paths elsewhere keep their signed-off timing (A0's ring node ECO, run 046).
 
 Budgets
 -------

@@ -1,7 +1,7 @@
 Coucal-HA testbench
 ===================
 
-The top-level testbench ``coucal_ha_tb`` checks one Coucal-HA slice of either revision through its ports. It was written from the Coucal-HA interface document, the Directory, Tracker and Sustained workload sections of the Coucal-HA specification, the findings of the design review (R1 to R8 and S1 to S6) and the counterexamples of the Coucal-HA protocol models, without reference to the RTL behind the port list. One run, ``ring_split``, also watches three signals of the ring node, as described under `Ring node probes`_. The design stands once as ``dut`` with its default parameters. Built with the define ``COUCAL_READ_COMBINE``, the bench and its model expect B0 and its read combining, and the ``ID`` register must give the matching revision.
+The top-level testbench ``coucal_ha_tb`` checks one Coucal-HA slice of either revision through its ports. It was written from the Coucal-HA interface document, the Directory, Tracker and Sustained workload sections of the Coucal-HA specification, the findings of the design review (R1 to R8 and S1 to S6) and the counterexamples of the Coucal-HA protocol models, without reference to the RTL behind the port list. One run, ``ring_split``, also watches four signals of the ring node, as described under `Ring node probes`_. The design stands once as ``dut`` with its default parameters. Built with the define ``COUCAL_READ_COMBINE``, the bench and its model expect B0 and its read combining, and the ``ID`` register must give the matching revision.
 
 The bench plays every agent around the slice:
 
@@ -50,7 +50,7 @@ A watchdog fails the run when nothing leaves the slice for 30,000 cycles with wo
 Runs
 ----
 
-The runs are listed in ``tb/runs.txt``, one plusargs line each. Each run uses another ``slice_id``. A design description holds at most twelve runs, so its bench runs ``full_set`` after ``conflict``, ``starve`` after ``latency`` and ``epoch_wrap`` after ``core_reset``, on the slices of those runs, and leaves out ``ring_split``. ``full_set`` and ``starve`` therefore clear every counter and ``ERR_STATUS`` first. ``+test`` takes a comma-separated list, and every test of the list runs on the same slice after one power-up, ending with its own checks.
+The runs are listed in ``tb/runs.txt`` (with the ECO patches applied, ``build/eco/src/tb/runs.txt``), one plusargs line each. Each run uses another ``slice_id``. A design description holds at most twelve runs, so its bench runs ``full_set`` after ``conflict``, ``starve`` after ``latency``, ``epoch_wrap`` after ``core_reset`` and a short form of ``ring_interrupt`` after ``ring``, on the slices of those runs, and leaves out ``ring_split``. ``full_set`` and ``starve`` therefore clear every counter and ``ERR_STATUS`` first. ``+test`` takes a comma-separated list, and every test of the list runs on the same slice after one power-up, ending with its own checks.
 
 .. list-table::
    :header-rows: 1
@@ -90,13 +90,15 @@ The runs are listed in ``tb/runs.txt``, one plusargs line each. Each run uses an
      - A read-shared miss has its fill acknowledgment held while the core is reset alone four times, each time through the sweep, so that the reset epoch advances by four (from 1 to 5 when the run starts at power-up). Misses to new lines follow until one takes the held miss's entry and generation again, and the held fill acknowledgment is sent while that miss waits for its own fill. It must be dropped and counted in ``DROPPED_RESPONSES`` and ``ERR_STATUS``, and the miss must not complete before its own fill acknowledgment.
    * - ``ring_split``
      - ``rst_n`` alone is asserted 20 ps before the ring edge that follows the node's entry into its access phase, once during a ``WAY_MASK`` write and once during a ``STATUS`` read. The interrupted access must reply with the error flag. After the reset a ``WAY_MASK`` write must be performed and read back, and requests must complete.
+   * - ``ring_interrupt``
+     - A ``WAY_MASK`` write of 0xAD is interrupted by ``rst_n`` alone, asserted for 1, 2, 3 or 5 core cycles at 0.1 to 44.9 ns after the ring edge at which the node enters its access phase, in steps of 0.7 ns. Resets within 0.1 ns of a ring edge are left out, which leaves 256 cases. The access is taken to end one ring edge before the reply's header leaves on ``cfg_out``. A reset asserted before that edge must give the error flag, and a reset asserted after it must not. After the directory sweep, ``WAY_MASK`` must read 0xF0 when the reply has the error flag or the reset came after the access, and 0xAD otherwise. Each case then writes 0xAD, reads it back and writes 0xF0 again. ``+interrupt_stride=N`` keeps every N-th offset and ``+interrupt_widths=W`` the first W widths of 1, 3, 2 and 5 cycles. The design descriptions run it after ``ring`` on slice 5 with ``+interrupt_stride=8 +interrupt_widths=1``, nine cases at 0.1 to 44.9 ns in steps of 5.6 ns, each reset one cycle long.
 
 The bound of ``starve`` lies far above the 7 or 8 cycles of an uncontended lookup and the read slots that the requests of the set taken before the miss still need, so it is only passed by a miss that the hits keep replaying. The longest wait is 22 cycles in both revisions.
 
 Ring node probes
 ----------------
 
-``ring_split`` is the only run that reaches inside the design. A zero-delay simulation cannot let the ring node's flip-flops take one asynchronous assertion of the core reset at different ``ring_clk`` edges, so the run creates that outcome where it is physically possible. It reads the node's core-ready input (``dut.u_ring.core_ready``, the signal that the node's state logic reads) 50 ps and 1 ps before the edge. When the input has changed between those two samples, it is asynchronous to ``ring_clk`` there, and the request flip-flop (``dut.u_ring.request_q``) could resolve as if the core were still ready while the state register (``dut.u_ring.state``) sees the reset. The run then deposits 1 into the request flip-flop after that edge, which is the value that a ready core would give in the first cycle of the access phase. The simulator returns a released variable to its driven value at once, so the deposit is held by a force until the node next assigns the flip-flop. When the input changes only at ``ring_clk`` edges, every flip-flop of the node sees the assertion at the same edge and nothing is deposited.
+``ring_split`` is the only run that reaches inside the design. A zero-delay simulation cannot let the ring node's flip-flops take one asynchronous assertion of the core reset at different ``ring_clk`` edges, so the run creates that outcome where it is physically possible. It reads the output of the node's core-reset synchronizer (``dut.u_ring.core_ready_sync``) 50 ps and 1 ps before the edge. The request flip-flop (``dut.u_ring.request_q``) reads that output directly, and the state register (``dut.u_ring.state``) reads a registered copy of it (``dut.u_ring.core_ready``). When the output has changed between the two samples, it is asynchronous to ``ring_clk`` there, and the request flip-flop could resolve as if the core were still ready while the registered copy takes the reset. The run then deposits 1 into the request flip-flop after that edge, which is the value that a ready core would give in the first cycle of the access phase. The simulator returns a released variable to its driven value at once, so the deposit is held by a force until the node next assigns the flip-flop. After the edge the registered copy must be low. When the output changes only at ``ring_clk`` edges, every flip-flop of the node sees the assertion at the same edge and nothing is deposited.
 
 The sign-off bench may not reach inside the design, and the netlists do not keep these names, so the probes are built only with the define ``COUCAL_RING_PROBE``. ``ring_split`` fails at once in a build without it.
 
@@ -264,9 +266,17 @@ Results
      - 3,454
      - 0.6 s
    * - ``ring_split``
-     - pass, nothing deposited
+     - pass, deposited in both accesses
      - 4,322
      - 0.7 s
+   * - ``ring_interrupt``
+     - pass, 228 of 256 replies with the error flag
+     - 298,463
+     - 46 s (a build at ``OPT_FAST=-O0``)
+   * - ``ring,ring_interrupt`` with ``+interrupt_stride=8 +interrupt_widths=1``
+     - pass, 8 of 9 replies with the error flag
+     - 41,771 (``ring`` alone 30,011)
+     - 6.8 s (a build at ``OPT_FAST=-O0``)
 
 The times were taken with a build at ``OPT_FAST=-O1`` on a machine that was running layout jobs as well.
 
@@ -344,18 +354,20 @@ Mutant 93 of the B0 control draw survives. It clears the requester test of reque
 Running a test by hand
 ----------------------
 
-You build the bench once with Verilator from the project root. The kit's ``fakeram_256x128`` model ORs each write into the old word, so you first make a copy whose write replaces the word:
+You build the bench once with Verilator from the project root, from the RTL and testbench with the ECO patches applied, which ``make eco-src`` brings up to date under ``build/eco/src``. The kit's ``fakeram_256x128`` model ORs each write into the old word, so you first make a copy whose write replaces the word:
 
 .. code-block:: sh
 
+   make eco-src
    mkdir -p build/bench
    sed 's/(wd_in) | (mem\[addr_in\])/wd_in/' \
      $FLOW_HOME/platforms/asap7/verilog/fakeram_256x128.v > build/bench/fakeram_256x128.v
-   verilator --binary --timing -j 4 -Wno-fatal --top-module coucal_ha_tb -Mdir build/bench \
-     model/coucal_ref_pkg.sv rtl/coucal_pkg.sv $(ls rtl/*.sv | grep -v coucal_pkg.sv) \
+   verilator --binary --timing -j 4 -Wno-fatal -MAKEFLAGS OPT_FAST=-O1 --top-module coucal_ha_tb -Mdir build/bench \
+     model/coucal_ref_pkg.sv build/eco/src/rtl/coucal_pkg.sv \
+     $(ls build/eco/src/rtl/*.sv | grep -v coucal_pkg.sv) \
      build/bench/fakeram_256x128.v tb/models/fakeram7_128x64.sv \
      $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
-     tb/coucal_ha_tb.sv
+     build/eco/src/tb/coucal_ha_tb.sv
 
 For ``ring_split`` you add ``+define+COUCAL_RING_PROBE`` to the Verilator command. Then run one line of ``tb/runs.txt``:
 
@@ -383,7 +395,9 @@ For ``ring_split`` you add ``+define+COUCAL_RING_PROBE`` to the Verilator comman
    * - ``+latency_bound=N``
      - the latency run's bound in cycles, 8 by default
 
-The sixteen runs of ``tb/runs.txt`` take about 39 s of simulation together in the conditions given under `Results`_, and the build 3 to 6 minutes. A run passes when its last line is ``BENCH PASS``.
+The seventeen runs of ``tb/runs.txt`` take about 39 s of simulation together in the conditions given under `Results`_, and ``ring_interrupt`` about 46 s more. The build takes 3 to 6 minutes at ``OPT_FAST=-O1``. At Verilator's default optimization one build took about 110 minutes on a loaded machine, because the generated C++ holds one 64 MB file. A run passes when its last line is ``BENCH PASS``.
+
+``ring_interrupt`` was seen to fail on the ring node of ``rtl/`` without the ECO patch: a reset asserted 0.1 to 5.7 ns after the access-phase edge left ``WAY_MASK`` at 0xAD behind a reply with the error flag, and one asserted in the last ring cycle before the access ended gave a reply without the flag while the reset cleared the register (80 of the 256 cases, and six checks of the short form).
 
 The checks were seen to fail: with a wrapper that corrupts one port at a time (snoop completion count, a lost completion, a forward cluster, a write's data cluster, response epochs, ``cl_req_ready`` forced high, a surplus request credit, the ring error flag, the routed destination, a read's entry number, doubled snoop credits), each of the twelve faults made its run fail, and the run without a fault passed. The snoop round fails with the snoop round-robin mask's bit 15 stuck at 1 (a sign-off mutant, caught in the ``credits`` run). The completion round fails with a completion mask that passes over entries 16 to 23 after a grant below them, built by hand, but the sign-off mutant that inverts one group term of the same priority finder still survives, because it changes the order only in a pointer state that the round does not reach.
 
@@ -410,7 +424,7 @@ Not checked
 * Whether the generation bit toggles at every allocation, beyond the dropping of a response with a wrong generation.
 * Requests on ``ms_req_in`` for lines homed at another slice.
 * The exact victim way and the not-recently-used order, and whether a victim was taken while a removal of the same set raced it: when an evict empties a way in the same set as a concurrent miss, either outcome is accepted.
-* The reply timing of the ring node beyond its order, and the exact cycle of a core or ring reset release inside the synchronizers.
+* The reply timing of the ring node beyond its order and the edge at which an access ends, and the exact cycle of a core or ring reset release inside the synchronizers.
 * Which read-shared attaches when it is matched before the entry's memory read reaches its port, because the decide stage can lie several cycles before that read.
 * Scan shift, which ``scripts/scan_shift.py`` checks on the netlist instead. ``test_mode`` is raised only for one idle core reset release in ``core_reset``.
 * Two dirty answers for one entry come only from clusters that report an unmodified copy as dirty, which the cluster obligations rule out. The ``credits`` run sends them anyway to reach the response buffer's hold, and checks what the interface requires.

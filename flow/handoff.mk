@@ -5,7 +5,9 @@
 # build the views that need no routing. Such a database has no wires to
 # extract and, before the tree stage, no clock tree, so its parasitics are
 # estimated from the placement and its clocks stay ideal.
-HANDOFF_ODB        ?= $(FLOW_RESULTS)/6_final.odb
+# A0's final database is the ring node ECO's.
+HANDOFF_FINAL       = $(if $(filter a0,$(REVISION)),$(ECO_RESULTS),$(FLOW_RESULTS))
+HANDOFF_ODB        ?= $(HANDOFF_FINAL)/6_final.odb
 HANDOFF_GDS         = $(basename $(HANDOFF_ODB)).gds
 HANDOFF_DIR         = $(FLOW_WORK)/handoff
 HANDOFF_PARASITICS ?= $(if $(filter 1_% 2_% 3_% 4_% 5_1_%,$(notdir $(HANDOFF_ODB))),placement,extracted)
@@ -18,7 +20,7 @@ HANDOFF_RUN = $(ORFS) run HANDOFF_ODB=$(abspath $(HANDOFF_ODB)) HANDOFF_DIR=$(HA
 HANDOFF_SPEF_STEP = $(if $(filter extracted,$(HANDOFF_PARASITICS)),handoff-spef)
 
 # The final database comes with the GDS, the finish stage's target
-HANDOFF_SOURCE = $(if $(filter $(FLOW_RESULTS)/6_final.odb,$(HANDOFF_ODB)),$(FLOW_RESULTS)/6_final.gds,$(HANDOFF_ODB))
+HANDOFF_SOURCE = $(if $(filter $(HANDOFF_FINAL)/6_final.odb,$(HANDOFF_ODB)),$(HANDOFF_FINAL)/6_final.gds,$(HANDOFF_ODB))
 
 .PHONY: handoff handoff-gds handoff-spef handoff-sdc handoff-views handoff-liberty handoff-timing \
         handoff-sdc-selftest

@@ -7,6 +7,17 @@ REVISION   ?= a0
 FLOW_BUILD ?= build
 RTL_FILES  ?= $(sort $(wildcard $(COUCAL_TOP)/rtl/*.sv))
 
+# ECO sources
+# rtl/ and tb/ stay as A0 was signed off, so that make rebuilds its
+# database. The patches in eco/ change the RTL and testbench of both
+# revisions. Every make run brings their copy under build/eco/src up to date
+# before any stage compares its inputs, and B0 and A0's ECO stages are built
+# from that copy (revision.mk, eco.mk).
+ECO_SRC := $(abspath $(FLOW_BUILD))/eco/src
+ifneq ($(shell bash $(COUCAL_TOP)/scripts/eco_src.sh $(ECO_SRC) && echo applied),applied)
+$(error eco-src: the patches in eco/ do not apply)
+endif
+
 FLOW_WORK    = $(abspath $(FLOW_BUILD)/$(REVISION))
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/coucal_ha/$(REVISION)
 FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/coucal_ha/$(REVISION)
@@ -293,6 +304,9 @@ check-clock-selftest: $(FLOW_RESULTS)/4_cts.odb
 	    CHECK_ODB=$(FLOW_RESULTS)/clock_bad.odb
 	grep -q "^FAIL: 9 of 10 macro clock pins on clk" $(FLOW_LOGS)/selftest_clock_check.log
 	@echo "check-clock-selftest: the bad case was rejected as expected"
+
+# Functional ECO of A0
+include $(COUCAL_FLOW)/eco.mk
 
 # Hand-off views of the final database
 include $(COUCAL_FLOW)/handoff.mk

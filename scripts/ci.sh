@@ -19,7 +19,7 @@ signoff_step() {
   local threads=$2
   local step_revision=$3
   shift 3
-  signoff run signoff/coucal_ha.toml -D revision="$step_revision" -j "$threads" --out "$out" "$@" | tee "$out.log"
+  signoff run "signoff/coucal_ha_$step_revision.toml" -j "$threads" --out "$out" "$@" | tee "$out.log"
   local status=${PIPESTATUS[0]}
   [ "$status" -eq 0 ] && grep -Eq '^SIGNOFF (PASS|PARTIAL|OPEN)' "$out.log"
 }
@@ -52,6 +52,9 @@ floorplan_checks() {
 }
 
 mkdir -p build/signoff build/ci
+
+# Apply the ECO patches that both revisions' descriptions read
+make eco-src || exit 1
 echo "=== threads: $function_jobs for each revision's function checks, $flow_jobs for the flow"
 
 # Run the groups at once and print each log as its group ends

@@ -1,17 +1,4 @@
-# Coucal-HA sign-off configuration
-
-include = "signoff/coucal_ha.limits.toml"
-name = "coucal_ha-$revision"
-design = "designs/coucal_ha_$revision.json"
-patience = 3
-
-[vars]
-revision = "a0"
-
-[files]
-synth = "build/$revision/results/asap7/coucal_ha/$revision/1_2_yosys.v"
-odb = "build/$revision/results/asap7/coucal_ha/$revision/6_final.odb"
-gds = "build/$revision/results/asap7/coucal_ha/$revision/6_final.gds"
+# Coucal-HA sign-off settings of both revisions
 
 # Port budgets the locked limits leave to the implementation
 # Scan ports are quiet in the functional mode and keep the cluster budget
@@ -83,7 +70,7 @@ reason = "the read data and error flag are held in the core domain while the ack
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-reason = "the core reset is asserted asynchronously and released through a two-stage synchronizer in clk, and through one in ring_clk whose output, asserted at any time, passes one more flip-flop in ring_clk before the ring node uses it, so every flip-flop of the node sees an assertion at the same edge"
+reason = "the core reset is asserted asynchronously and released through a two-stage synchronizer in clk, and through one in ring_clk whose output, asserted at any time, reaches the ring node's state and frame only through one more flip-flop in ring_clk, so they see an assertion at the same edge; two single flip-flops also take the output as data, the request, which rises only at an edge where the output is high, and the reply's error flag at the edge where the node takes the acknowledge, and in no edge do both of them take it, because the request rises only before the acknowledge arrives"
 
 [[crossing]]
 scheme = "reset"
