@@ -6,7 +6,7 @@ Both revisions share one outline (216.000 by 133.920 um), one pin order and one 
 Margins
 -------
 
-Every A0 figure is from run 045 at commit e519c07, measured by ``signoff`` or by ``make check-clock`` on the final database with its extracted parasitics. B0 has no routed database, so its figures come from the global-route stage of run 043 and rest on the global route's estimated parasitics.
+Every A0 figure is from run 046, the database that run 045 signed off at commit e519c07 with the ring node ECO, measured by ``signoff`` or by ``make check-clock`` on the final database with its extracted parasitics. B0 has no routed database, so its figures come from the global-route stage of run 043 and rest on the global route's estimated parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -14,23 +14,23 @@ Every A0 figure is from run 045 at commit e519c07, measured by ``signoff`` or by
 
    * - Figure
      - Limit
-     - A0 (run 045)
+     - A0 (run 046)
      - B0 (run 043)
    * - setup at SS, functional mode
      - slack at least 0
-     - +5.1 ps
+     - +5.4 ps
      - -9.2 ps at the end of the global-route stage (estimate)
    * - hold at FF
      - slack at least 0
-     - +2.2 ps
+     - +1.6 ps
      - +8.8 ps at the end of the global-route stage (estimate)
    * - clock insertion delay
      - at most 350 ps
-     - 309.8 ps
+     - 309.9 ps
      - not measured
    * - clock skew
      - at most 80 ps
-     - 51.8 ps
+     - 49.8 ps
      - not measured
    * - static IR drop
      - at most 2% per rail
@@ -54,7 +54,7 @@ The IR drop and the clock figures rest on the SRAMs' typical-only views and on t
 How A0 closed
 -------------
 
-A0's route closed once the global placement capped the south strip at 55% density, because the tracker's entries are placed bit-sliced and their match logic needs more east-west tracks than the strip has at the placer's uniform density (runs 040 and 041). Its clock closed with the trunk described in the specification, section Floorplan, routed at double spacing (run 034). Its setup closed on the extraction only after the global-route stage routed the netlist afresh before its last repair, two setup ECO rounds ran on the extracted parasitics, and a threshold-voltage ECO gave the LVT cells of the last failing paths their SLVT twins without changing a wire (run 042). Hold closed without an ECO change. At the current RTL (run 045) A0 closed the same way from run 044's routed database at -95.6 ps: the setup ECO's first round, which repairs hold as well, read -25.4 ps once the ECO's global route started with the routed wires taken off, its second round read worse and was dropped, and the threshold-voltage ECO gave 363 cells their SLVT twins. The hold ECO found hold met.
+A0's route closed once the global placement capped the south strip at 55% density, because the tracker's entries are placed bit-sliced and their match logic needs more east-west tracks than the strip has at the placer's uniform density (runs 040 and 041). Its clock closed with the trunk described in the specification, section Floorplan, routed at double spacing (run 034). Its setup closed on the extraction only after the global-route stage routed the netlist afresh before its last repair, two setup ECO rounds ran on the extracted parasitics, and a threshold-voltage ECO gave the LVT cells of the last failing paths their SLVT twins without changing a wire (run 042). Hold closed without an ECO change. At the current RTL (run 045) A0 closed the same way from run 044's routed database at -95.6 ps: the setup ECO's first round, which repairs hold as well, read -25.4 ps once the ECO's global route started with the routed wires taken off, its second round read worse and was dropped, and the threshold-voltage ECO gave 363 cells their SLVT twins. The hold ECO found hold met. The ring node ECO of run 046 then added seven cells to that database and routed the nets that it touched among the kept wires, and setup read +5.4 ps and hold +1.6 ps on the sign-off extraction.
 
 B0
 --
@@ -111,4 +111,4 @@ What the drop cost
      - 0.892
      - -0.7%
 
-Both columns are of the RTL before the mend of commit d1f1a34, so that they compare like with like: B0 has not been laid out at the current RTL. At the current RTL A0 synthesizes to 55,009 cells and places 54,952 at 52.4% (run 044), and its power on the workload is 60.4 mW (run 045). The synthesized cell counts are Yosys's own, before scan and buffering. The throughput figures are from the testbench's sustained workload under ``signoff`` for each revision.
+Both columns are of the RTL before the mend of commit d1f1a34, so that they compare like with like: B0 has not been laid out at the current RTL. At the current RTL A0 synthesizes to 55,009 cells and places 54,952 at 52.4% (run 044), and its power on the workload is 60.4 mW (run 046). The synthesized cell counts are Yosys's own, before scan and buffering. The throughput figures are from the testbench's sustained workload under ``signoff`` for each revision.

@@ -27,7 +27,7 @@ Clocks
 
 The ``clk`` pin sits at the southwest corner, where the chip's clock spine enters each slice. Inside the block the clock is buffered at the pin by a BUFx24 and runs as a trunk of large buffers, given M6 and M7, to the taps, one tap net for each region of registers or clock gates. The trunk halves the taps at each node down to groups of at most 19, so A0's 22 taps (run 045) take one node and two groups, and each group buffer drives a branch buffer for each of its taps. A balanced tree is built below each tap net, and each SRAM clock pin hangs on the register tree through a buffer. The trunk nets are routed at double spacing. The specification gives the structure and its reasons (section Floorplan).
 
-The top level balances all 24 slices against an insertion delay of at most 350 ps and a skew of at most 80 ps inside the slice. Both are measured at the slow corner from the ``clk`` pin to the register and SRAM clock pins, as the latest rising arrival and as the spread between the earliest and latest arrival. ``make check-clock`` measured them on A0's final database with its extracted parasitics, over 9,104 register and 10 SRAM clock pins (run 045).
+The top level balances all 24 slices against an insertion delay of at most 350 ps and a skew of at most 80 ps inside the slice. Both are measured at the slow corner from the ``clk`` pin to the register and SRAM clock pins, as the latest rising arrival and as the spread between the earliest and latest arrival. ``make check-clock`` measured them on A0's final database with its extracted parasitics, over 9,104 register and 10 SRAM clock pins (run 046).
 
 .. list-table::
    :header-rows: 1
@@ -35,24 +35,24 @@ The top level balances all 24 slices against an insertion delay of at most 350 p
 
    * - Figure
      - Limit
-     - A0, run 045 (estimate)
+     - A0, run 046 (estimate)
    * - insertion delay, latest arrival
      - at most 350 ps
-     - 309.8 ps
+     - 309.9 ps
    * - mean arrival at the registers
      -
-     - 283.6 ps
+     - 283.5 ps
    * - earliest arrival
      -
-     - 260.4 ps
+     - 260.1 ps
    * - skew
      - at most 80 ps
-     - 49.3 ps
+     - 49.8 ps
    * - arrival at the SRAM clock pins
      -
-     - 277.8 to 303.6 ps
+     - 277.3 to 303.2 ps
 
-No target applies to ``ring_clk``, and its tree is built by the tree builder alone. Sign-off puts the mean arrival at its registers at 90.2 ps at the slow corner (run 045). Its insertion delay and skew are not reported.
+No target applies to ``ring_clk``, and its tree is built by the tree builder alone. Sign-off puts the mean arrival at its registers at 90.3 ps at the slow corner (run 046). Its insertion delay and skew are not reported.
 
 Pins
 ----
@@ -173,7 +173,7 @@ The constraints give each port a share of the cycle outside the block. Each budg
 
 Each reset path is also bounded by 1,176 ps in functional mode and by 10 ns in shift mode, counting the 590 ps outside, and hold is not checked on it. ``slice_id`` reaches the ring domain within 5 ns. The standalone constraints of the hand-off name the reference register pin of each budget (the hand-off views document, section Standalone constraints).
 
-Sign-off takes the mean clock arrival midway between each register's early and late arrival. In run 045 it puts the mean of ``clk`` at 263.4 ps at the slow corner, 209.7 ps at the typical and 181.6 ps at the fast corner, and every register at a ``clk`` port lies within 22.6 ps of that mean. These arrivals are estimates (section SRAM timing views).
+Sign-off takes the mean clock arrival midway between each register's early and late arrival. In run 046 it puts the mean of ``clk`` at 263.3 ps at the slow corner, 209.5 ps at the typical and 181.4 ps at the fast corner, and every register at a ``clk`` port lies within 22.8 ps of that mean. These arrivals are estimates (section SRAM timing views).
 
 Power grid and IR drop
 ----------------------
@@ -215,7 +215,7 @@ The block has one supply pair, VDD and VSS. Its supply pins are the M9 straps, t
 
 On M8 and M9 the VDD and VSS straps of each pitch stand 1.6 um apart. The grid is defined in ``flow/scripts/pdn.tcl``.
 
-The requirement allows a static IR drop of 2% per rail (the specification, section Budgets), and the drops of the block and the chip add. Sign-off analysed the block's drop statically with ideal supplies at the ten M9 pins of each rail, on the final A0 database (run 045). It took the power of the workload run at the typical corner, 60.4 mW in all, which is also the block's power estimate for the chip. The activity comes from a simulation without cell delays, so glitch power is left out. The macros' power is only what their typical view and the macro power of the specification give, so the drop is an estimate.
+The requirement allows a static IR drop of 2% per rail (the specification, section Budgets), and the drops of the block and the chip add. Sign-off analysed the block's drop statically with ideal supplies at the ten M9 pins of each rail, on the final A0 database (run 046). It took the power of the workload run at the typical corner, 60.4 mW in all, which is also the block's power estimate for the chip. The activity comes from a simulation without cell delays, so glitch power is left out. The macros' power is only what their typical view and the macro power of the specification give, so the drop is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -223,7 +223,7 @@ The requirement allows a static IR drop of 2% per rail (the specification, secti
 
    * - Rail
      - Budget
-     - Block (run 045, estimate)
+     - Block (run 046, estimate)
      - Worst point
      - Left for the chip's grid
    * - VDD
@@ -309,22 +309,22 @@ The GDS leaves the SRAM cells empty, because their views have no layout. Layout 
 Hand-off views and status
 -------------------------
 
-``make handoff`` writes the views of one revision from its final database: GDS, abstract LEF, Liberty at the slow and fast corners, netlists, SPEF, the standalone constraints of both modes, the pin order and the timing reports. Their contents and limits are described in the hand-off views document. A0's views were written from the signed-off database in run 045, and each mode's standalone constraints, read alone in a fresh session, gave the same worst slacks as the originals to 0.001 ps.
+``make handoff`` writes the views of one revision from its final database: GDS, abstract LEF, Liberty at the slow and fast corners, netlists, SPEF, the standalone constraints of both modes, the pin order and the timing reports. Their contents and limits are described in the hand-off views document. A0's views are written from the ring node ECO's final database (``build/a0-eco``). Each mode's standalone constraints, read alone in a fresh session, gave the same worst slacks as the originals to 0.001 ps (run 046). On the hand-off's own per-corner SPEF, hold at the fast corner reads +2.1 ps against ``signoff``'s +1.6 ps.
 
-A0 is signed off (run 045, commit e519c07). The full sign-off run gives SIGNOFF PASS with 28 checks passed, and the project's own checks of the floorplan, clock, scan shift and four-state reset all pass. ``signoff/pending`` is empty. The table gives the figures that integration needs, all from run 045.
+A0 is signed off (run 046): the database that run 045 signed off at commit e519c07, with the ring node ECO. The full sign-off run gives SIGNOFF PASS with 29 checks passed, and the project's own checks of the floorplan, clock, scan shift and four-state reset all pass. ``signoff/pending`` is empty. The table gives the figures that integration needs, all from run 046.
 
 .. list-table::
    :header-rows: 1
    :widths: 26 74
 
    * - Item
-     - A0, run 045
+     - A0, run 046
    * - setup, functional mode
-     - +5.1 ps at the slow corner on the extracted parasitics (estimate)
+     - +5.4 ps at the slow corner on the extracted parasitics (estimate)
    * - setup, shift mode
      - +464.7 ps at the slow corner (estimate)
    * - hold
-     - +2.2 ps at the fast corner in either mode (estimate)
+     - +1.6 ps at the fast corner in either mode (estimate)
    * - clock insertion and skew
      - within both limits (estimate, section Clocks)
    * - power and static IR drop
@@ -338,6 +338,6 @@ A0 is signed off (run 045, commit e519c07). The full sign-off run gives SIGNOFF 
    * - antenna
      - not run, because the kit has no antenna rules
    * - netlist against RTL
-     - Passes with ``scan_en`` and ``test_mode`` low only, and the scan outputs are not compared. 163 of 29,143 compare points rest on 20,000 random cycles rather than a proof.
+     - Passes with ``scan_en`` and ``test_mode`` low only, and the scan outputs are not compared. The netlist matches the frozen synthesis with the ECO's edit, and 147 of 29,143 compare points against the patched RTL rest on 20,000 random cycles rather than a proof.
 
 B0's RTL, bench, coverage and mutants pass. B0 has the same outline, pin order and power grid as A0. It is placed and routed globally without overflow, but it is not routed in detail or signed off, so it has no hand-off views yet (run 043). Every layout figure in this document is A0's.

@@ -56,3 +56,4 @@ on the macros' typical-only views, so every figure is an estimate.
 | [043](043-b0-placement-screens.rst) | B0: nine placements with caps over the strip, the middle channel and the placer's target density (X9 taken), the global-route stage on X9, detailed routing started past the usage gate as a probe; A0 `signoff --release` | -9.2 (end of the global-route stage), +0.9 after the tree | -0.01 | +8.8 (end of the global-route stage) | none (X8, X9); 171 to 255 with the strip at 75%; gate fullest bin 97.0%, 16 bins over 92% | 58,337 router violations after three passes (probe, stopped) | 9,163 (cells and taps at placement) | 60,152 (placement) | 56.5% (placement) |
 | [044](044-a0-mended-rtl.rst) | A0 from synthesis with the mended home side and ring node, routed in detail, one setup ECO round (dropped), stopped in round 2 | -95.6 (routed and extracted); ECO round 1 routed -795.2 (dropped) | -8.65 | -8.1 (extracted) | none (global route); gate fullest bin 89.1% | 0 router violations after 14 passes | 8,500 (cells and taps at placement) | 54,952 (placement) | 52.4% (placement) |
 | [045](045-a0-eco-global-route.rst) | A0 continued from run 044's routed database with the ECO's signal wires taken off before its incremental global route (taken); setup ECO round 1 (taken), round 2 (dropped), threshold-voltage ECO, final, full `make signoff` with SIGNOFF PASS and every own check, hand-off views | +5.1 (`signoff`) | 0.00 | +2.2 (`signoff`) | none (global route of run 044); gate fullest bin 89.1% | 0 router violations; routing, drc (62 of 308 windows), lvs pass | 9,001 (`signoff`) | 57,558 (final) | 52.4% (placement) |
+| [046](046-a0-ring-eco.rst) | A0 ring node ECO on run 045's signed-off database (seven cells, 18 nets touched and routed among the kept wires), final, full `make signoff` with SIGNOFF PASS and every own check, hand-off views | +5.4 (`signoff`) | 0.00 | +1.6 (`signoff`) | none (global route of run 044) | 0 router violations; routing, drc (62 of 308 windows), lvs pass | 9,001 (`signoff`) | 57,565 (final) | 52.4% (placement) |
