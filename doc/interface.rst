@@ -497,7 +497,7 @@ A node passes every byte to ``cfg_out`` one ring cycle later, except a request f
 
 The error flag is set for an address that names no register, an address whose two low bits are not zero, a refused write and an access while the core is in reset.
 
-The node takes a frame's last byte at the fifth ring edge after its header and enters its access phase at that edge. At each later ring edge it raises its request to the core if the core is out of reset at that edge and the acknowledge of the previous access has fallen. The access ends at the ring edge at which the node sees the core's acknowledge, or earlier once the node has seen the core in reset. With no frame passing, the reply's header leaves at the next ring edge. A core reset that is asserted after the node has entered its access phase and before the ring edge at which the access ends always gives the error flag, however short the reset, and no register keeps a value written by the access. A core reset asserted after that edge leaves the reply as it is and clears the registers as any core reset does. In a reply whose error flag comes from a core reset, the data bytes carry no register value.
+The node takes a frame's last byte at the fifth ring edge after its header and enters its access phase at that edge. At each later ring edge it raises its request to the core if the core is out of reset at that edge and the acknowledge of the previous access has fallen. The access ends at the ring edge at which the node sees the core's acknowledge, or earlier once the node has seen the core in reset. With no frame passing, the reply's header leaves at the next ring edge. A core reset that is asserted after the node has entered its access phase and before the ring edge at which the access ends always gives the error flag, however short the reset, and no register keeps a value written by the access. A core reset asserted after that edge leaves the reply as it is and clears the registers as any core reset does. In a reply whose error flag comes from a core reset, the data bytes are free: zero, or the value that the access read before the reset.
 
 Registers
 ---------

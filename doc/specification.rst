@@ -237,7 +237,7 @@ Signals route on M1 to M7. The grid has M1 and M2 rails, M5 and M6 straps, M7 st
 
 Timing is closed on the routed block in five steps. The global-route stage repairs slew, capacitance, setup and hold on the global route's parasitics, with the layers' wire capacitance raised by 12% (``LAYER_CAPACITANCE_FACTOR``), the ratio of the extraction to a fresh global route over the nets above 2 fF (run 042). The nets that a repair changes are routed incrementally among the stored routes, and on A0 such routes read 60 to 130 ps better than a fresh route of the same netlist, so the stage then routes the whole netlist afresh and repairs once more on that route (run 042). After detailed routing, two setup ECO rounds each repair setup to 30 ps over zero and hold to the 10 ps margin on the extraction, take every routed wire off, route the changed nets globally and route the whole block again in detail from its guides (the global router counts routed wires as obstructions, run 045); since each new route moves the worst paths by tens of ps, a round whose result is worse than its input keeps its input. The setup misses left after them are closed without new wires: the LVT cells on the paths below 5 ps take their SLVT twins, which have the same footprint and pins, a swap that makes a hold path fail is taken back, and the drivers of pins over their slew or capacitance limit take their twins as well. The hold ECO then repairs any hold miss that the extraction still shows. Otherwise SLVT is kept to the clock tree, and the SLVT share stays within 28% of the placed cells.
 
-A functional change after sign-off is made as an ECO on the signed-off routed database. Its cells are placed with every other cell locked, and only the nets that it touches are routed again among the kept wires, so that the paths elsewhere keep their signed-off timing (A0's ring node ECO, run 046).
+A functional change after sign-off is made as an ECO on the signed-off routed database. Its cells are placed with every other cell locked, and the nets that it touches are routed again among the kept wires. The router may also move nets beside them (26 against 18 in A0's ring node ECO, run 046), so every path is timed again at sign-off.
 
 Budgets
 -------

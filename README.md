@@ -28,7 +28,7 @@ A0's layout figures below come from run 046's sign-off, or from the runs named; 
 | Coverage | 90% of lines and branches | 100% of lines, 99.8% of branches (403 of 404) | 100% of lines, 99.8% of branches (430 of 431) |
 | Mutants caught | 85% of the general draw, 70% in control logic | 26 of 30, 20 of 20 | 26 of 30, 19 of 20 (one surviving mutant in the attach test) |
 
-The RTL was frozen at commit 1863695 with the outline. Four changes followed, each with a report as its reason: the tracker keeps its own copy of the read stage's bank and set (run 014's worst path), each register that the RTL held twice is held once (run 014's `rtl` check), B0's read combining behind `COUCAL_READ_COMBINE`, the mends of commit d1f1a34 (bounded replays at a full set, the 16-bit reset epoch and the ring node's core-reset flip-flop), and the ring node's request and error flag reading the core-reset synchronizer's output (the ECO patch), each with a testbench run that fails on the RTL before it (`full_set`, `starve`, `epoch_wrap`, `ring_split`, `ring_interrupt`). A0's RTL, as the compiler sees it without the define, is unchanged by B0.
+The RTL was frozen at commit 1863695 with the outline. Five changes followed, each with a report as its reason: the tracker keeps its own copy of the read stage's bank and set (run 014's worst path), each register that the RTL held twice is held once (run 014's `rtl` check), B0's read combining behind `COUCAL_READ_COMBINE`, the mends of commit d1f1a34 (bounded replays at a full set, the 16-bit reset epoch and the ring node's core-reset flip-flop), and the ring node's request and error flag reading the core-reset synchronizer's output (the ECO patch), each with a testbench run that fails on the RTL before it (`full_set`, `starve`, `epoch_wrap`, `ring_split`, `ring_interrupt`). A0's RTL, as the compiler sees it without the define, is unchanged by B0.
 
 What is closed: the interface and specification, the protocol models (`make model`, A0 and B0), the RTL of both revisions, the self-checking testbench and reference model with all runs passing under `signoff` for both revisions, coverage and mutants in CI for both, the constraints of both modes, the flow to GDS with its ECO stages, deciding each stage by the content of its inputs, and A0's sign-off and hand-off views with the ring node ECO (run 046). `signoff/pending` is empty. What is open: `signoff run --release` at the current RTL, B0's route and sign-off, its hand-off views, and release 1.0.
 
